@@ -1,0 +1,27 @@
+// ============================================================================
+// wcb_clock_mux.sv : two-input clock multiplexer from kit cells
+// ============================================================================
+module wcb_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  logic sel_n;
+
+  INVx1_ASAP7_75t_R u_sel_inv (
+    .A (sel),
+    .Y (sel_n)
+  );
+
+  // The select is static in each mode, so the AND-OR needs no glitch guard.
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1 (clk0),
+    .A2 (sel_n),
+    .B1 (clk1),
+    .B2 (sel),
+    .Y  (clk_out)
+  );
+
+endmodule
