@@ -1,0 +1,60 @@
+# ============================================================================
+# wcb_part_func.sdc : partition constraints in functional mode
+# ============================================================================
+# Times are in ps and loads in fF.
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# The top holds test_mode low in functional mode.
+set_case_analysis 0 [get_ports test_mode]
+# Scan enable stays low outside shift.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk_core -period 666.7 [get_ports clk]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+source [file join [file dirname [info script]] wcb_part_common.sdc]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+
+# ----------------------------------------------------------------------------
+# Budget split with the top
+# ----------------------------------------------------------------------------
+# Both levels count from the same mean arrival, which holds while the top's
+# tree is balanced to the partition's insertion delay. A path across the
+# boundary is then split as below, with 20 ps of uncertainty inside.
+#
+#   pins            top side                        delay at pin   inside
+#   xb_* inputs     330 ps outside, 40 ps strip     370 ps         276.7 ps
+#   xb_ready        300 ps outside, 40 ps strip     340 ps         306.7 ps
+#   north inputs    333.4 ps from the top's flop    333.4 ps       313.3 ps
+#   north outputs   333.4 ps to the top's flop      333.4 ps       313.3 ps
+#
+# The 40 ps covers the port buffer, the ready clamp and the wire across the
+# 8 um south strip. North-edge paths run flop to flop, half the period a side.
+
+# ----------------------------------------------------------------------------
+# Crossbar write port
+# ----------------------------------------------------------------------------
+set crossbar_in [get_ports {xb_valid xb_addr xb_data xb_be xb_poison xb_src}]
+set_input_delay  {*}$core -max 370 $crossbar_in
+set_input_delay  {*}$core -min  20 $crossbar_in
+set_output_delay {*}$core -max 340 [get_ports xb_ready]
+set_output_delay {*}$core -min   0 [get_ports xb_ready]
+
+# ----------------------------------------------------------------------------
+# Scheduler, settings, status, reset and self-test
+# ----------------------------------------------------------------------------
+set north_in  [get_ports {rst_n fg_* cfg_* mbist_start scan_in}]
+set north_out [get_ports {fq_* fb_* st_* mbist_done mbist_fail scan_out}]
+set_input_delay  {*}$core -max 333.4 $north_in
+set_input_delay  {*}$core -min  20   $north_in
+set_output_delay {*}$core -max 333.4 $north_out
+set_output_delay {*}$core -min   0   $north_out
