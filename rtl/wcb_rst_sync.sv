@@ -18,6 +18,21 @@ module wcb_rst_sync (
     sync_second <= sync_first;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : sync_second;
+  // Test bypass from kit cells, because a mapped mux keeps a redundant
+  // term that joins the raw pin to the reset tree in functional mode.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass (
+    .A1 (sync_second),
+    .A2 (test_mode_n),
+    .B1 (rst_in_n),
+    .B2 (test_mode),
+    .Y  (rst_out_n)
+  );
 
 endmodule
