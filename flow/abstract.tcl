@@ -1,0 +1,25 @@
+# ============================================================================
+# abstract.tcl : partition LEF and timing view for one corner
+# ============================================================================
+
+# Each corner is written in a session of its own, because with several
+# corners loaded every view takes the slow clock-to-output. The SDC is read
+# with ::timing_views set, which leaves out the input drivers that would
+# otherwise be counted into every arc.
+set corners [list $::env(CORNER)]
+source flow/load.tcl
+set source_stage place
+if {[info exists ::env(ABSTRACT_STAGE)]} {
+  set source_stage $::env(ABSTRACT_STAGE)
+}
+read_db $out_dir/$source_stage.odb
+set ::timing_views 1
+read_sdc $sdc_file
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -corner $::env(CORNER) -library_name ${design}_$::env(CORNER) \
+  $out_dir/${design}_$::env(CORNER).lib
+if {$::env(CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
+}

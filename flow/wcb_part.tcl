@@ -1,0 +1,83 @@
+# ============================================================================
+# wcb_part.tcl : partition layout settings by stage
+# ============================================================================
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+set design        wcb_part
+set netlist       build/wcb_part/synth.v
+set sdc_file      constraints/wcb_part_func.sdc
+set macro_masters {fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64}
+set block_masters {}
+source flow/slice.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Outline from placed area at 62 % (see the floorplan document, section 2).
+# The die is a whole number of sites and rows plus a 1.08 um margin.
+set core_margin   1.08
+set core_sites    3160
+set core_rows     760
+set util_max      0.62
+set util_min      0.45
+
+# Each column stacks data, check, check, data and the mask pair from the
+# south core edge up, with these gaps between them (um, rounded up to rows).
+set column_gaps   {8.0 4.0 8.0 10.0}
+set mask_channel  8.0
+
+# Macro keep-outs
+set macro_halo        2.0
+set pin_channel_width 3.0
+set pin_channel_fill  40
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+set pin_layers_horizontal {M4}
+set pin_layers_vertical   {M5}
+set south_pins    xb_*
+set south_reach   36.0
+set centre_pins   fb_*
+set centre_span   80.0
+set pin_corner    2.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set power_net     VDD_WCB
+set ground_net    VSS
+set m5_width      0.12
+set m5_pitch      5.4
+set m5_offset     0.3
+set m7_width      0.544
+set m7_pitch      10.8
+set m7_offset     2.7
+set pin_layer     M7
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+set signal_layers M2-M6
+set clock_layers  M4-M6
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains   8
+set scan_first    0
+set scan_in_port  scan_in
+set scan_out_port scan_out
+set scan_enable   scan_en
+set scan_exclude  {*sync_first*}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density 0.70
+set setup_margin  20
+set net_weight_max   10
+set net_weight_share 20
+set report_paths  10

@@ -1,0 +1,90 @@
+# ============================================================================
+# wcb_top.tcl : top layout settings by stage
+# ============================================================================
+
+# ---------------------------------------------------------------------------
+# Design
+# ---------------------------------------------------------------------------
+set design        wcb_top
+set netlist       build/wcb_top/synth.v
+set sdc_file      constraints/wcb_top_func.sdc
+set macro_masters {fakeregfile_64x64}
+set block_masters {wcb_part}
+source flow/slice.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The die follows from the partition's outline (see the floorplan document,
+# section 3). Strips are given in sites and rows.
+set core_margin   1.08
+set west_sites    834
+set channel_sites 200
+set south_rows    30
+set north_rows    141
+set partitions    {u_part0 u_part1 u_part2 u_part3}
+set util_max      0.80
+set util_min      0.20
+
+# Macro keep-outs and the FIFO row in the north band
+set macro_halo        2.0
+set fifo_gap          8.0
+set fifo_middle_gap   16.0
+set pin_channel_width 3.0
+set pin_channel_fill  40
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+set pin_layers_horizontal {M4}
+set pin_layers_vertical   {M5}
+set south_reach   36.0
+set clock_port    clk_core
+set centre_span   10.0
+set pin_corner    2.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set power_net     VDD
+set ground_net    VSS
+set switched_net  VDD_WCB
+set m5_width      0.12
+set m5_pitch      5.4
+set m5_offset     0.3
+set m7_width      0.544
+set m7_pitch      10.8
+set m7_offset     2.7
+set bump_pitch    50.0
+set bump_offset   25.0
+set bump_width    1.6
+set pin_layer     M9
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+set signal_layers M2-M7
+set clock_layers  M4-M7
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# Top chains are 32 to 35, the first 32 belong to the partitions.
+set scan_chains   4
+set scan_first    32
+set scan_in_port  scan_in
+set scan_out_port scan_out
+set scan_enable   scan_en
+set scan_exclude  {*sync_first*}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set place_density 0.60
+# Repair of the long top wires would otherwise reach for SLVT buffers and
+# break the 28 % share of the level.
+lappend dont_use *_ASAP7_75t_SL
+set setup_margin  20
+set net_weight_max   10
+set net_weight_share 20
+set report_paths  10
