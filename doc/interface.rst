@@ -381,8 +381,12 @@ MBIST        [8]      FIFO_FAIL    RO      0      The FIFO register files failed
 
 The counters count events, so several in one cycle add. A read with a
 corrected half and an uncorrectable half counts in both. ECC events are
-counted for every merge read and flush read of the data macros, including a
-read whose data is then replaced by a forwarded result. The log holds the
+counted for every merge read and flush read of the data macros whose data is
+used. A merge read whose data is replaced by a forwarded result counts
+nothing, because the macro can still hold a word of an earlier line that the
+forwarded merge has not yet overwritten. A flush read does not rewrite the
+word, so a stored single-bit error is counted again at each later read. The
+log holds the
 first poisoned write after reset or after a clear. When several partitions
 report one in the same cycle, the lowest partition number is logged and every
 one is counted.
