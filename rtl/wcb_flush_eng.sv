@@ -30,7 +30,7 @@ module wcb_flush_eng
   output logic [ENTRY_W-1:0]                   grant_entry,
   output logic [ENTRY_W-1:0]                   flush_entry,
   output logic                                 release_valid,
-  input  logic [SECTORS-1:0]                   rd_written,
+  input  logic [SECTORS-1:0]                   start_written,
   input  logic [TAG_W-1:0]                     rd_tag,
   input  logic                                 rd_settled,
 
@@ -193,7 +193,7 @@ module wcb_flush_eng
   logic [SECTORS-1:0] got_next;
   logic [TAG_W-1:0]   line_tag;
 
-  assign issue_set = start ? rd_written : to_issue;
+  assign issue_set = start ? start_written : to_issue;
 
   for (genvar l = 0; l < LANES; l++) begin : g_read
     logic [NSEC-1:0] lane_set;
@@ -235,7 +235,7 @@ module wcb_flush_eng
 
   always_ff @(posedge clk) begin
     if (start) begin
-      read_set <= rd_written;
+      read_set <= start_written;
       line_tag <= rd_tag;
     end
   end

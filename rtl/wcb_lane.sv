@@ -388,8 +388,6 @@ module wcb_lane
       .correctable   (half_corr[half]),
       .uncorrectable (half_uncorr[half])
     );
-
-    assign byte_uncorr[HALF_BYTES*half +: HALF_BYTES] = {HALF_BYTES{half_uncorr[half]}};
   end
 
   assign s2_merge = s2_valid && !s2_flush;
@@ -403,37 +401,58 @@ module wcb_lane
 
   logic [DATA_W-1:0] c_data;
   logic [BYTES-1:0]  c_mask_valid;
+  logic [BYTES-1:0]  c_mask_read;
+  logic [1:0]        c_uncorr;
   logic [BYTES-1:0]  c_mask_poison;
   logic              sel_m;
   logic              sel_h;
   logic              sel_c;
+  logic              event_valid;
+  logic [1:0]        event_sector;
+  logic [1:0]        event_corr;
+  logic [1:0]        event_uncorr;
 
+  // The error flags are registered as they leave the decoder, and the poison
+  // and event logic that uses them follows the register, because the
+  // syndrome and column match take nearly the whole C stage.
   always_ff @(posedge clk) begin
     if (s2_valid && !s2_first) begin
-      c_data        <= corrected;
-      c_mask_valid  <= r_mask_valid;
-      c_mask_poison <= r_mask_poison | (byte_uncorr & r_mask_valid);
+      c_data       <= corrected;
+      c_mask_valid <= r_mask_valid;
+      c_mask_read  <= r_mask_poison;
+      c_uncorr     <= half_uncorr;
     end
   end
 
+  for (genvar half = 0; half < 2; half++) begin : g_half_poison
+    assign byte_uncorr[HALF_BYTES*half +: HALF_BYTES] = {HALF_BYTES{c_uncorr[half]}};
+  end
+
+  assign c_mask_poison = c_mask_read | (byte_uncorr & c_mask_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sel_m     <= 1'b0;
-      sel_h     <= 1'b0;
-      sel_c     <= 1'b0;
-      ev_corr   <= '0;
-      ev_uncorr <= '0;
+      sel_m        <= 1'b0;
+      sel_h        <= 1'b0;
+      sel_c        <= 1'b0;
+      event_valid  <= 1'b0;
+      event_sector <= 2'd0;
+      event_corr   <= 2'd0;
+      event_uncorr <= 2'd0;
     end else begin
-      sel_m     <= s2_merge && !s2_first && hit_m;
-      sel_h     <= s2_merge && !s2_first && !hit_m && hit_h;
-      sel_c     <= s2_merge && !s2_first && !hit_m && !hit_h;
-      ev_corr   <= '0;
-      ev_uncorr <= '0;
-      if (read_used) begin
-        ev_corr[s2_sector]   <= |half_corr;
-        ev_uncorr[s2_sector] <= |half_uncorr;
-      end
+      sel_m        <= s2_merge && !s2_first && hit_m;
+      sel_h        <= s2_merge && !s2_first && !hit_m && hit_h;
+      sel_c        <= s2_merge && !s2_first && !hit_m && !hit_h;
+      event_valid  <= read_used;
+      event_sector <= s2_sector;
+      event_corr   <= half_corr;
+      event_uncorr <= half_uncorr;
     end
+  end
+
+  for (genvar sector = 0; sector < SECTORS; sector++) begin : g_event
+    assign ev_corr[sector]   = event_valid && event_sector == 2'(sector) && (|event_corr);
+    assign ev_uncorr[sector] = event_valid && event_sector == 2'(sector) && (|event_uncorr);
   end
 
   // --------------------------------------------------------------------------

@@ -27,12 +27,12 @@ module wcb_line_cam
   // Flush start and release
   input  logic                         flush_set,
   input  logic [ENTRY_W-1:0]           flush_set_entry,
+  output logic [SECTORS-1:0]           start_written,
   input  logic                         release_valid,
   input  logic [ENTRY_W-1:0]           release_entry,
 
   // Entry read port
   input  logic [ENTRY_W-1:0]           rd_entry,
-  output logic [SECTORS-1:0]           rd_written,
   output logic [TAG_W-1:0]             rd_tag,
   output logic                         rd_settled,
 
@@ -223,6 +223,20 @@ module wcb_line_cam
   end
 
   // --------------------------------------------------------------------------
+  // Read set of a starting flush
+  // --------------------------------------------------------------------------
+  // The sector bits of the granted entry are registered with the write matched
+  // in the grant cycle already in. The flush reads of the next cycle then start
+  // from flops, because they reach the macro pins through the lane bypass.
+  logic grant_hit;
+
+  assign grant_hit = req_go & hit[flush_set_entry];
+
+  always_ff @(posedge clk) begin
+    start_written <= written[flush_set_entry] | ({SECTORS{grant_hit}} & issue_sector);
+  end
+
+  // --------------------------------------------------------------------------
   // Occupancy
   // --------------------------------------------------------------------------
   logic allocating;
@@ -252,7 +266,6 @@ module wcb_line_cam
     assign entry_settled[i] = &sector_idle;
   end
 
-  assign rd_written = written[rd_entry];
   assign rd_tag     = tag[rd_entry];
   assign rd_settled = entry_settled[rd_entry];
 
@@ -267,5 +280,8 @@ module wcb_line_cam
       flush_eligible : assert (~flush_set | eligible[flush_set_entry]);
     end
   end
+
+  start_set: assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(flush_set) || start_written == written[rd_entry]);
 
 endmodule

@@ -68,12 +68,49 @@ module wcb_part
   localparam int BIST_UNITS = LANES + 2;
 
   // ==========================================================================
+  // Reset
+  // ==========================================================================
+  // Every unit takes a registered copy of rst_n, because the port arrives late
+  // in the cycle and would fan out to thousands of flops. The partition enters
+  // and leaves reset one cycle after rst_n.
+  logic             part_rst_n;
+  logic             input_rst_n;
+  logic             cam_rst_n;
+  logic             flush_rst_n;
+  logic             mbist_rst_n;
+  logic [LANES-1:0] lane_rst_n;
+  logic [1:0]       mask_rst_n;
+
+  always_ff @(posedge clk) begin
+    part_rst_n  <= rst_n;
+    input_rst_n <= rst_n;
+    cam_rst_n   <= rst_n;
+    flush_rst_n <= rst_n;
+    mbist_rst_n <= rst_n;
+    lane_rst_n  <= {LANES{rst_n}};
+    mask_rst_n  <= {2{rst_n}};
+  end
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  // The settings are registered at the port, because they change only by a
+  // register write and the candidate compare has no time for the port delay.
+  logic [7:0]       age_limit;
+  logic [OCC_W-1:0] high_water;
+
+  always_ff @(posedge clk) begin
+    age_limit  <= cfg_age_limit;
+    high_water <= cfg_high_water;
+  end
+
+  // ==========================================================================
   // Lane phase
   // ==========================================================================
   logic phase;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!part_rst_n) begin
       phase <= 1'b0;
     end else begin
       phase <= ~phase;
@@ -94,7 +131,7 @@ module wcb_part
 
   wcb_xb_in u_xb_in (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (input_rst_n),
     .xb_valid     (xb_valid),
     .xb_ready     (xb_ready),
     .xb_addr      (xb_addr),
@@ -134,32 +171,23 @@ module wcb_part
   logic [ENTRY_W-1:0]                   grant_entry;
   logic [ENTRY_W-1:0]                   flush_entry;
   logic                                 release_valid;
-  logic [SECTORS-1:0]                   rd_written;
+  logic [SECTORS-1:0]                   start_written;
   logic [TAG_W-1:0]                     rd_tag;
   logic                                 rd_settled;
   logic [ENTRIES-1:0]                   eligible;
   logic [ENTRIES-1:0]                   line_full;
   logic [ENTRIES-1:0][7:0]              age;
 
-  logic wr_lane_ready;
+  logic merge_open;
 
   assign wr_lane  = wr_sector >> LANE_SHIFT;
   assign wr_ready = wr_go;
 
-  always_comb begin
-    wr_lane_ready = 1'b0;
-    for (int l = 0; l < LANES; l++) begin
-      if (wr_lane == 2'(l)) begin
-        wr_lane_ready = op_ready[l];
-      end
-    end
-  end
-
   wcb_line_cam u_cam (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (cam_rst_n),
     .req_valid       (wr_valid),
-    .req_lane_ready  (wr_lane_ready),
+    .req_lane_ready  (merge_open),
     .req_tag         (wr_tag),
     .req_sector      (wr_sector),
     .req_go          (wr_go),
@@ -171,10 +199,10 @@ module wcb_part
     .full_entry      (cam_full_entry),
     .flush_set       (flush_set),
     .flush_set_entry (grant_entry),
+    .start_written   (start_written),
     .release_valid   (release_valid),
     .release_entry   (flush_entry),
     .rd_entry        (flush_entry),
-    .rd_written      (rd_written),
     .rd_tag          (rd_tag),
     .rd_settled      (rd_settled),
     .eligible        (eligible),
@@ -182,6 +210,43 @@ module wcb_part
     .age             (age),
     .occupancy       (fq_occupancy)
   );
+
+  // ==========================================================================
+  // Merge op register
+  // ==========================================================================
+  // A matched write waits here for one cycle before it enters its lane, which
+  // keeps the match out of the paths to the macro pins. The register takes the
+  // next write when it is empty or its write leaves.
+  logic [LANES-1:0]   merge_lane;
+  logic [1:0]         merge_sector;
+  logic [ENTRY_W-1:0] merge_entry;
+  logic               merge_first;
+  logic [DATA_W-1:0]  merge_data;
+  logic [BYTES-1:0]   merge_be;
+  logic [BYTES-1:0]   merge_poison;
+
+  assign merge_open = ~(|(merge_lane & ~op_ready));
+
+  always_ff @(posedge clk) begin
+    if (!part_rst_n) begin
+      merge_lane <= '0;
+    end else if (wr_go) begin
+      merge_lane <= LANES'(1) << wr_lane;
+    end else if (merge_open) begin
+      merge_lane <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_open & wr_valid) begin
+      merge_sector <= wr_sector;
+      merge_entry  <= wr_entry;
+      merge_first  <= wr_first;
+      merge_data   <= wr_data;
+      merge_be     <= wr_be;
+      merge_poison <= wr_poison;
+    end
+  end
 
   // ==========================================================================
   // Flush engine
@@ -201,13 +266,13 @@ module wcb_part
     .LANES (LANES)
   ) u_flush (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (flush_rst_n),
     .eligible       (eligible),
     .line_full      (line_full),
     .age            (age),
     .occupancy      (fq_occupancy),
-    .cfg_age_limit  (cfg_age_limit),
-    .cfg_high_water (cfg_high_water),
+    .cfg_age_limit  (age_limit),
+    .cfg_high_water (high_water),
     .fq_cand        (fq_cand),
     .fq_first       (fq_first),
     .fq_nbeats      (fq_nbeats),
@@ -218,7 +283,7 @@ module wcb_part
     .grant_entry    (grant_entry),
     .flush_entry    (flush_entry),
     .release_valid  (release_valid),
-    .rd_written     (rd_written),
+    .start_written  (start_written),
     .rd_tag         (rd_tag),
     .rd_settled     (rd_settled),
     .read_valid     (read_valid),
@@ -255,7 +320,7 @@ module wcb_part
     .UNITS (BIST_UNITS)
   ) u_mbist (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (mbist_rst_n),
     .start     (mbist_start),
     .done      (mbist_done),
     .fail      (mbist_fail),
@@ -296,10 +361,10 @@ module wcb_part
     logic write_here;
     logic op_valid;
 
-    // Writes come first. A flush read takes the lane only in a cycle with no
-    // write for it, which keeps the order of the lane queue and costs the
-    // read at most one cycle.
-    assign write_here    = wr_go & (wr_lane == 2'(l));
+    // The held write goes first. A write matched in the grant cycle is still
+    // held when the read set is taken in the next cycle. It therefore enters
+    // the queue ahead of the flush read of its sector, which waits a cycle.
+    assign write_here    = merge_lane[l];
     assign read_taken[l] = read_valid[l] & op_ready[l] & ~write_here;
     assign op_valid      = write_here | read_taken[l];
 
@@ -308,17 +373,17 @@ module wcb_part
       .NSEC (NSEC)
     ) u_lane (
       .clk         (clk),
-      .rst_n       (rst_n),
+      .rst_n       (lane_rst_n[l]),
       .phase       (phase),
       .op_valid    (op_valid),
       .op_ready    (op_ready[l]),
       .op_flush    (~write_here),
-      .op_first    (write_here & wr_first),
-      .op_sector   (write_here ? wr_sector : read_sector[l]),
-      .op_entry    (write_here ? wr_entry : flush_entry),
-      .op_data     (wr_data),
-      .op_be       (wr_be),
-      .op_poison   (wr_poison),
+      .op_first    (write_here & merge_first),
+      .op_sector   (write_here ? merge_sector : read_sector[l]),
+      .op_entry    (write_here ? merge_entry : flush_entry),
+      .op_data     (merge_data),
+      .op_be       (merge_be),
+      .op_poison   (merge_poison),
       .done_valid  (done_valid[l]),
       .done_sector (done_sector[l]),
       .done_entry  (done_entry[l]),
@@ -355,7 +420,7 @@ module wcb_part
     );
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (lane_rst_n[l]) begin
         flush_entry_match : assert (~fr_valid[l] | (fr_entry[l] == flush_entry));
       end
     end
@@ -417,7 +482,7 @@ module wcb_part
       .PAIR (p)
     ) u_mask_port (
       .clk          (clk),
-      .rst_n        (rst_n),
+      .rst_n        (mask_rst_n[p]),
       .a_mrd_en     (mrd_en[A]),
       .a_mrd_sector (mrd_sector[A]),
       .a_mrd_addr   (mrd_addr[A]),
@@ -466,7 +531,7 @@ module wcb_part
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!part_rst_n) begin
       st_ecc_corr   <= '0;
       st_ecc_uncorr <= '0;
     end else begin
@@ -478,7 +543,7 @@ module wcb_part
   // A write accepted in the cycle that hold rises is still in the input
   // register one cycle later, so the empty test below covers it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!part_rst_n) begin
       hold_seen <= 1'b0;
     end else begin
       hold_seen <= fg_hold;
@@ -486,10 +551,10 @@ module wcb_part
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!part_rst_n) begin
       st_idle <= 1'b0;
     end else begin
-      st_idle <= hold_seen & fg_hold & ~xb_ready & input_empty & (&lane_idle) & (fq_occupancy == '0) & flush_idle;
+      st_idle <= hold_seen & fg_hold & ~xb_ready & input_empty & ~(|merge_lane) & (&lane_idle) & (fq_occupancy == '0) & flush_idle;
     end
   end
 
