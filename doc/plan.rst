@@ -109,6 +109,12 @@ registered in the previous cycle. A write matched or allocated in cycle t is
 visible to the match in cycle t+1, so back-to-back writes to one line share an
 entry. With no match and no free entry the input stalls.
 
+A matched write waits one cycle in a merge op register before it enters its
+lane's queue. Every op that reaches a lane therefore comes from flip-flops,
+which keeps the one-cycle match out of the path to the macro enables. A held
+write enters its lane ahead of a flush read of the same cycle, so the write
+matched in a grant cycle is still merged before the flush read of its sector.
+
 Each entry holds the state listed below.
 
 ===================  =====  ===================================================

@@ -295,6 +295,12 @@ option is outside both models. The pipeline model leaves out the input
 register and skid buffer (a stalled write is simply not accepted in that
 cycle), the age counters and candidate order (any open entry may be granted
 in any cycle), the mask register files and their shared ports, and LANES=2.
+It also leaves out the merge op register between the match and the lanes. A
+write matched in cycle t enters its lane queue in t+1 in the design and in t
+in the model. The order of a held write ahead of a flush read of the same
+cycle, which keeps the write matched in the grant cycle ahead of its flush
+read, is therefore covered by the testbench's grant-cycle runs and not by the
+model.
 
 The message model leaves out cycle timing. The lanes are folded into one
 step that takes the read set and the data and releases the entry, which
