@@ -40,11 +40,44 @@ all: place
 # Flow stages
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+include tools/equiv.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
 # ----------------------------------------------------------------------------
 include protocol/model.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+CI := $(BUILD)/ci
+
+.PHONY: ci-cases ci-function ci-flow ci-early ci-equiv
+ci: ci-cases ci-function ci-flow ci-early ci-equiv
+
+# Own checks on inputs that must fail
+ci-cases:
+	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_negative.rpt /dev/null
+	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_unparsed.rpt /dev/null
+
+# Lock, design, testbench and mutants at both levels
+ci-function:
+	signoff run signoff/wcb_part.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/wcb_part.function
+	signoff run signoff/wcb_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/wcb_top.function
+
+# Full-size flow as far as it goes, held to the floorplan targets and to the
+# slack that signoff/pending lists
+ci-flow: place floorplan-check floorplan-check-case
+	python3 checks/slack_gate.py wcb_part place $(PART)/place.rpt signoff/pending
+	python3 checks/slack_gate.py wcb_top place $(TOP)/place.rpt signoff/pending
+
+# Constraints and taps of each placed level
+ci-early: place
+	signoff run signoff/wcb_part.toml --early $(PART)/place.def -j $(THREADS) --out $(CI)/wcb_part.early
+	signoff run signoff/wcb_top.toml --early $(TOP)/place.def -j $(THREADS) --out $(CI)/wcb_top.early
+
+# Last netlist of the flow against the RTL
+ci-equiv: equiv equiv-case
 
 clean:
 	rm -rf $(BUILD)/*
