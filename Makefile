@@ -41,6 +41,7 @@ all: place
 # ----------------------------------------------------------------------------
 include flow/flow.mk
 include tools/equiv.mk
+include checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

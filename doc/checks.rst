@@ -1,0 +1,153 @@
+========================
+wrasse-wcb design checks
+========================
+
+1. Checks
+=========
+
+Four checks of the project's own cover what the sign-off command does not: a
+scan shift simulation through every chain of the placed netlists, a four-state
+reset run of the RTL, a four-state run with the partitions switched off, and a
+reading of the power intent on the placed layouts. Each is a make target, and
+each has a case under ``tests/cases/`` that must make it fail. The targets are
+listed below.
+
+=====================  =====================================  ==========================================
+Target                 Design under check                     Failing case
+=====================  =====================================  ==========================================
+scan-check             Placed netlists of both levels         scan-check-case: one scan link cut
+reset-x-check          RTL of wcb_top                         reset-x-check-case: one reset removed
+off-state-check        RTL of wcb_top                         off-state-check-case: one clamp bit open
+upf-check              Placed layouts of both levels          upf-check-case: a domain names a missing instance
+=====================  =====================================  ==========================================
+
+``make own-checks`` runs the four checks and ``make own-check-cases`` the
+four cases. A run passes only when the simulator exits with 0 and the
+testbench prints its own pass line, so a crash, a time-out or a missing file
+fails the check.
+
+2. Scan shift
+=============
+
+2.1 Chain tracing
+-----------------
+
+The netlist of each level is read from ``place.v`` of the placement stage, or
+written from ``place.odb`` by the layout tool where the stage has not yet
+written one. A tracer walks every chain back from its scan output to its scan
+input. A chain may pass through buffers and inverters between flip-flops, and
+at the top through the clamp gates between a partition's scan output and the
+top's. The inversion of a gate is taken from the kit's Liberty function, which
+must be unate in the input on the chain.
+
+Every scan flip-flop of the kit (SDFH) has only an inverted output, so each
+flip-flop inverts once. The tracer gives each chain its length and its
+inversion from scan input to scan output. It fails when a chain does not start
+at its own scan input, when a scan flip-flop is on no chain, when an SE pin
+does not come from ``scan_en``, and when the test enable of a clock gate does
+not come from ``scan_en``. The chains of the top are numbered as in the
+specification, section 7, with chains 8p to 8p+7 in ``u_partp``.
+
+2.2 Shift simulation
+--------------------
+
+The netlist runs from an unknown state with the kit's cell models, without
+their timing, in shift mode (``test_mode`` and ``scan_en`` at 1) on a 10 ns
+``scan_clk``. The kit's models exist for the regular threshold cells only, so
+a copy of the netlist names those in place of the low and super-low ones,
+which have the same function and pins.
+
+Each chain is fed its own stream: a single one, seven zeros, 32 alternating
+bits in a phase set by the chain number, and then bits of a 16-bit LFSR seeded
+by the chain number. Its scan output is compared in every cycle. It must be
+unknown until exactly the traced length has been shifted and must then repeat
+the stream with the traced inversion. A short, long, cut, crossed or stuck
+chain therefore shows a mismatch. The stream runs for the longest chain plus
+100 cycles, so that at least 100 bits leave every chain.
+
+At the top the run has two phases. In the first, the top's four chains shift a
+constant chosen so that the isolation flip-flop of the power controller, and
+the off-request flip-flop where its chain allows, hold 1, while the 32
+partition chains shift their streams. The testbench checks that the isolation
+flip-flop does hold 1 in those cycles. This is the case of DR-06: the
+test-mode gates must keep isolation off, so the partition chains must still
+shift through the clamps. In the second phase the top's chains shift their
+own streams. ``pm_off_req`` must stay at 0 in every shift cycle.
+
+3. Four-state reset
+===================
+
+The RTL of ``wcb_top`` runs in four states from an all-unknown start, with
+clk_core, clk_axi and scan_clk running in functional mode. Both resets are
+held low for 16 clk_core cycles (8 clk_axi cycles, the shortest reset of the
+interface specification, section 7.1) and then released, with
+``pm_rail_good`` high and ``pm_sleep_req`` low. From cycle 8, when every
+output must hold its reset value, to 300 cycles after the release, none of the
+outputs below may be unknown:
+
+- ``xb0_ready`` to ``xb3_ready``, ``up_valid`` and ``up_last``
+- ``pm_off_req``, ``pm_awake``, ``mbist_done`` and ``mbist_fail``
+- ``axil_awready``, ``axil_wready``, ``axil_bvalid``, ``axil_arready`` and
+  ``axil_rvalid``
+- ``scan_out``
+
+The block must also have woken by the end, with ``pm_awake`` and every
+crossbar ready at 1, so a design held in reset cannot pass. The design's
+assertions are switched off for the first 8 cycles, because their reset
+disable does not act while the reset is still unknown.
+
+4. Partitions off
+=================
+
+The RTL of ``wcb_top`` is reset, wakes, and takes two full lines on each
+crossbar port, which flush on their own. ``pm_sleep_req`` is then raised. When
+``pm_off_req`` rises, every output of the four partition instances is forced
+to unknown, and ``pm_rail_good`` falls three cycles later. The top runs on for
+200 cycles. Every register is read over AXI4-Lite in that time, and a flush
+command is written. Then ``pm_sleep_req`` falls and ``pm_rail_good`` rises.
+The forces are released once the partition reset ends, before the clamps
+open. After ``pm_awake`` rises, each port writes two full lines and one line
+with 8 bytes of one sector, and a flush command sends the partial lines.
+
+Every upward beat is compared with the written data, mask, address and
+last-beat flag, and every expected beat must arrive exactly once with one
+credit returned per beat. From the first wake to the end, the following must
+never be unknown: every output port, the outputs of the scheduler, the FIFO,
+the power controller, the error log and the MBIST controller, and, while the
+partitions are off, every clamp output. Each register read while off must be
+known, and the drain flag must have cleared.
+
+5. Power intent
+===============
+
+``upf/wcb_part.upf`` puts the partition in one domain on VDD_WCB and VSS.
+``upf/wcb_top.upf`` puts the top in a domain on VDD and VSS and the four
+partition instances in a domain on VDD_WCB, which the chip switches outside
+the block, so neither file holds a switch. The clamps of the top are described
+as isolation at the parent with clamp value 0, controlled by ``part_iso`` of
+the power controller. The clamps already sit in the RTL, so no cells are to be
+inserted for that strategy. There is no retention and no level shifter,
+because both supplies are 0.7 V.
+
+The check reads each file with the layout tool's ``read_upf`` on the placed
+layout of its level. It fails when no domain is read, when a domain names an
+instance that is not in the layout, or when the number of isolation strategies
+differs (none in the partition, two in the top).
+
+6. Limits
+=========
+
+The checks leave the following out:
+
+- The scan runs have no timing, so hold races in the shift path, scan_clk
+  skew and capture mode are not checked. The clock tree of the placed netlist
+  is the placement one, before the clock tree stage.
+- The tracer takes the side inputs of the clamp gates as non-controlling.
+  Only the simulation shows that the test-mode gates make them so.
+- The off-state run forces the partition outputs but not their internal
+  state. The RTL partitions come back from power-on with the state that
+  their reset left, not with arbitrary values.
+- ``read_upf`` reads the isolation signal as a name of the RTL hierarchy. The
+  placed top is flattened, so the signal is not looked up in the layout.
+- Both RTL runs use the behavioural macro models, which keep their contents
+  through the off period.
