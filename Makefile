@@ -53,8 +53,8 @@ include protocol/model.mk
 # ----------------------------------------------------------------------------
 CI := $(BUILD)/ci
 
-.PHONY: ci-cases ci-function ci-flow ci-early ci-equiv
-ci: ci-cases ci-function ci-flow ci-early ci-equiv
+.PHONY: ci-cases ci-function ci-flow ci-early ci-equiv ci-own
+ci: ci-cases ci-function ci-flow ci-early ci-equiv ci-own
 
 # Own checks on inputs that must fail
 ci-cases:
@@ -79,6 +79,9 @@ ci-early: place
 
 # Last netlist of the flow against the RTL
 ci-equiv: equiv equiv-case
+
+# Scan shift, four-state reset, off state and UPF, each with its failing case
+ci-own: own-checks own-check-cases
 
 clean:
 	rm -rf $(BUILD)/*
