@@ -67,10 +67,22 @@ set_output_delay {*}$core -max 333.4 $control_out
 set_output_delay {*}$core -min   0   $control_out
 
 # ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# scan_en is held at 0 by the case analysis above, so no scan flop selects its
+# scan input and the chains do not shift. scan_in reaches only scan inputs and
+# scan_out is read only by the tester in shift mode, so their setup paths carry
+# no data here. Hold and the port budgets stay, and shift and capture time the
+# chains against scan_clk.
+set_false_path -setup -from [get_ports scan_in]
+set_false_path -setup -to   [get_ports scan_out]
+
+# ----------------------------------------------------------------------------
 # Asynchronous inputs
 # ----------------------------------------------------------------------------
 # rst_core_n is asserted and released asynchronously and reaches only the first
-# stage of its reset synchronizer, so it is bounded by one clk_core period.
+# stages of the core synchronizer and of one synchronizer per crossbar port, so
+# it is bounded by one clk_core period.
 set_max_delay 666.7 -ignore_clock_latency -from [get_ports rst_core_n]
 # axil_aresetn reaches only its own reset synchronizer, which has the same bound.
 set_max_delay 666.7 -ignore_clock_latency -from [get_ports axil_aresetn]

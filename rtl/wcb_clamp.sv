@@ -4,8 +4,10 @@
 module wcb_clamp
   import wcb_pkg::*;
 (
-  // Isolation arrives already released in test mode.
+  // Both arrive already released in test mode. The ready clamp has its own
+  // copy at the crossbar port, which also closes in a core reset.
   input  logic                   iso,
+  input  logic                   ready_iso,
 
   // From the partition
   input  logic                   xb_ready_in,
@@ -59,7 +61,7 @@ module wcb_clamp
   assign pass = ~iso;
 
   // Handshake and status
-  assign xb_ready       = xb_ready_in & pass;
+  assign xb_ready       = xb_ready_in & ~ready_iso;
   assign fq_cand        = fq_cand_in & pass;
   assign fq_first       = fq_first_in & pass;
   assign fq_nbeats      = fq_nbeats_in & {3{pass}};

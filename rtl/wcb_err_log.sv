@@ -27,6 +27,34 @@ module wcb_err_log
 );
 
   // ==========================================================================
+  // Arrival register
+  // ==========================================================================
+  // Events are registered where they arrive from the partition row and are
+  // counted one cycle later.
+  logic [4*SECTORS-1:0] corr_arrived;
+  logic [4*SECTORS-1:0] uncorr_arrived;
+  logic [3:0]           poison_arrived;
+  logic [4*ADDR_W-1:0]  addr_arrived;
+  logic [4*SRC_W-1:0]   src_arrived;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corr_arrived   <= '0;
+      uncorr_arrived <= '0;
+      poison_arrived <= 4'b0000;
+    end else begin
+      corr_arrived   <= ecc_corr;
+      uncorr_arrived <= ecc_uncorr;
+      poison_arrived <= poison;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_arrived <= poison_addr;
+    src_arrived  <= poison_src;
+  end
+
+  // ==========================================================================
   // Event register
   // ==========================================================================
   // Every pulse of a cycle is counted, so the pulses are summed first and
@@ -49,20 +77,20 @@ module wcb_err_log
     uncorr_sum = 5'd0;
     poison_sum = 3'd0;
     for (int i = 0; i < 4*SECTORS; i++) begin
-      corr_sum   = corr_sum + {4'd0, ecc_corr[i]};
-      uncorr_sum = uncorr_sum + {4'd0, ecc_uncorr[i]};
+      corr_sum   = corr_sum + {4'd0, corr_arrived[i]};
+      uncorr_sum = uncorr_sum + {4'd0, uncorr_arrived[i]};
     end
     for (int p = 0; p < 4; p++) begin
-      poison_sum = poison_sum + {2'd0, poison[p]};
+      poison_sum = poison_sum + {2'd0, poison_arrived[p]};
     end
   end
 
   // Lowest partition first when several log in one cycle
   always_comb begin
-    first_valid = |poison;
+    first_valid = |poison_arrived;
     first_part  = 2'd0;
     for (int p = 3; p >= 0; p--) begin
-      if (poison[p]) begin
+      if (poison_arrived[p]) begin
         first_part = 2'(p);
       end
     end
@@ -83,8 +111,8 @@ module wcb_err_log
       poison_step <= poison_sum;
       event_valid <= first_valid;
       event_part  <= first_part;
-      event_addr  <= poison_addr[ADDR_W*first_part +: ADDR_W];
-      event_src   <= poison_src[SRC_W*first_part +: SRC_W];
+      event_addr  <= addr_arrived[ADDR_W*first_part +: ADDR_W];
+      event_src   <= src_arrived[SRC_W*first_part +: SRC_W];
     end
   end
 

@@ -25,136 +25,221 @@ module wcb_flush_sched
   // Partition commands
   output logic [3:0]         fg_grant,
   output logic [3:0]         fg_send,
-  output logic               fg_drain
+  output logic               fg_drain,
+
+  // Beat expected on fb_* in this cycle, and its partition
+  output logic               beat_valid,
+  output logic [3:0]         beat_source
 );
 
   // A grant needs four free beats in the register files.
   localparam logic [7:0] GRANT_LIMIT = 8'(FIFO_DEPTH - 4);
 
-  // ==========================================================================
-  // Beat accounting
-  // ==========================================================================
-  logic       beat;
-  logic       line_end;
-  logic [1:0] beats_seen;
-  logic [4:0] reserved;
-  logic [2:0] release_count;
-  logic       space_ok;
+  // Partition inputs feed only the grant and send flops and the arrival
+  // registers below. Every count is kept from fg_grant and fg_send, which are
+  // flops, so it lags the decision by a cycle and the decision adds back what
+  // the lag leaves out.
+  logic       granting;
+  logic       sending;
+  logic [1:0] grant_part;
 
-  assign beat     = |fb_valid;
-  assign line_end = |(fb_valid & fb_last);
-
-  // The last beat also returns the reservation the line did not use.
-  assign release_count = line_end ? 3'd4 - {1'b0, beats_seen} : {2'b00, beat};
-  assign space_ok      = ({1'b0, fifo_count} + {3'b000, reserved}) <= GRANT_LIMIT;
-
-  // ==========================================================================
-  // Round-robin grant
-  // ==========================================================================
-  logic [3:0] granted;
-  logic [3:0] eligible;
-  logic [1:0] last_grant;
-  logic       grant_ok;
-  logic [1:0] winner;
-  logic [3:0] winner_onehot;
-
-  assign eligible = fq_cand & ~granted;
-  assign grant_ok = (|eligible) & space_ok;
+  assign granting = |fg_grant;
+  assign sending  = |fg_send;
 
   always_comb begin
-    winner = last_grant;
-    for (int k = 4; k >= 1; k--) begin
-      if (eligible[2'(last_grant + 2'(k))]) begin
-        winner = 2'(last_grant + 2'(k));
+    grant_part = 2'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (fg_grant[p]) begin
+        grant_part = 2'(p);
       end
     end
   end
 
-  assign winner_onehot = grant_ok ? (4'b0001 << winner) : 4'b0000;
+  // ==========================================================================
+  // Expected beats
+  // ==========================================================================
+  // By the send rule a line of n beats sent in cycle s is on fb_* in cycles
+  // s+1 to s+n, so the beat cycles are counted here from fg_send instead of
+  // being read from fb_valid, which arrives late from the partition row.
+  logic [2:0] send_nbeats;
+  logic [2:0] line_nbeats;
+  logic [2:0] beats_left;
+  logic       beat_last;
+
+  assign beat_valid = beats_left != 3'd0;
+  assign beat_last  = beats_left == 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_source <= 4'b0000;
+      beats_left  <= 3'd0;
+      line_nbeats <= 3'd0;
+    end else if (sending) begin
+      beat_source <= fg_send;
+      beats_left  <= send_nbeats;
+      line_nbeats <= send_nbeats;
+    end else if (beat_valid) begin
+      beats_left  <= beats_left - 3'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Beat accounting
+  // ==========================================================================
+  // The last beat also returns the reservation the line did not use.
+  logic [4:0] reserved;
+  logic [2:0] release_count;
+  logic [7:0] held_beats;
+  logic       space_ok;
+
+  assign release_count = beat_last ? 3'd5 - line_nbeats : {2'b00, beat_valid};
+  assign held_beats    = {1'b0, fifo_count} + {3'b000, reserved} + (granting ? 8'd4 : 8'd0);
+  assign space_ok      = held_beats <= GRANT_LIMIT;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= 5'd0;
+    end else begin
+      reserved <= reserved + (granting ? 5'd4 : 5'd0) - {2'b00, release_count};
+    end
+  end
+
+  // ==========================================================================
+  // Round-robin grant
+  // ==========================================================================
+  // ahead[p][q] is set when q comes before p in the order that starts after
+  // the last partition granted.
+  logic [3:0]      granted;
+  logic [1:0]      last_grant;
+  logic [1:0]      order_base;
+  logic [3:0]      open;
+  logic [3:0]      eligible;
+  logic [3:0][3:0] ahead;
+  logic [3:0]      winner_onehot;
+
+  assign order_base = granting ? grant_part : last_grant;
+  assign open       = ~granted & ~fg_grant & {4{space_ok}};
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        ahead[p][q] = 2'(2'(q) - order_base - 2'd1) < 2'(2'(p) - order_base - 2'd1);
+      end
+    end
+  end
+
+  assign eligible = fq_cand & open;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      winner_onehot[p] = eligible[p] & ~(|(eligible & ahead[p]));
+    end
+  end
+
+  // A grant is outstanding until its line's last beat.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fg_grant   <= 4'b0000;
+      granted    <= 4'b0000;
+      last_grant <= 2'd3;
+    end else begin
+      fg_grant   <= winner_onehot;
+      granted    <= (granted | fg_grant) & ~(beat_source & {4{beat_last}});
+      last_grant <= order_base;
+    end
+  end
 
   // ==========================================================================
   // Grant queue and send
   // ==========================================================================
+  // A line of n beats sent in cycle s ends in s+n, so the next send may be
+  // high in s+n and lines follow with no idle cycle. The queue and the busy
+  // count are brought forward here by the send of this cycle.
   logic [1:0] queue [4];
   logic [1:0] queue_head;
   logic [1:0] queue_tail;
   logic [2:0] queue_count;
-  logic [1:0] head_part;
-  logic [2:0] head_nbeats;
   logic [1:0] busy_count;
-  logic       send_ok;
-  logic [1:0] send_wait;
+  logic [1:0] next_head;
+  logic [2:0] next_count;
+  logic [1:0] next_busy;
+  logic [1:0] next_part;
+  logic [3:0] send_open;
+  logic [3:0] send_now;
 
-  assign head_part   = queue[queue_head];
-  assign head_nbeats = fq_nbeats[3*head_part +: 3];
-  assign send_ok     = (queue_count != 3'd0) & (busy_count == 2'd0) & fq_first[head_part];
-
-  // A line of n beats sent in cycle s ends in s+n, so the next send may be
-  // high in s+n and lines follow with no idle cycle.
-  assign send_wait = 2'(head_nbeats - 3'd1);
+  assign next_head  = queue_head + {1'b0, sending};
+  assign next_count = queue_count - {2'b00, sending};
+  assign next_busy  = sending ? 2'(send_nbeats - 3'd1) : busy_count;
+  assign next_part  = queue[next_head];
+  assign send_open  = (next_count != 3'd0) && (next_busy == 2'd0) ? (4'b0001 << next_part) : 4'b0000;
+  assign send_now   = fq_first & send_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      granted     <= 4'b0000;
-      last_grant  <= 2'd3;
-      fg_grant    <= 4'b0000;
       fg_send     <= 4'b0000;
+      send_nbeats <= 3'd0;
       queue       <= '{default: 2'd0};
       queue_head  <= 2'd0;
       queue_tail  <= 2'd0;
       queue_count <= 3'd0;
       busy_count  <= 2'd0;
-      beats_seen  <= 2'd0;
-      reserved    <= 5'd0;
     end else begin
-      fg_grant <= winner_onehot;
-      fg_send  <= send_ok ? (4'b0001 << head_part) : 4'b0000;
-      granted  <= (granted | winner_onehot) & ~(fb_valid & fb_last);
+      fg_send <= send_now;
+      if (|send_open) begin
+        send_nbeats <= fq_nbeats[3*next_part +: 3];
+      end
 
-      if (grant_ok) begin
-        last_grant        <= winner;
-        queue[queue_tail] <= winner;
+      if (granting) begin
+        queue[queue_tail] <= grant_part;
         queue_tail        <= queue_tail + 2'd1;
       end
-      if (send_ok) begin
-        queue_head <= queue_head + 2'd1;
-        busy_count <= send_wait;
-      end else if (busy_count != 2'd0) begin
-        busy_count <= busy_count - 2'd1;
-      end
-      queue_count <= queue_count + {2'b00, grant_ok} - {2'b00, send_ok};
-
-      if (line_end) begin
-        beats_seen <= 2'd0;
-      end else if (beat) begin
-        beats_seen <= beats_seen + 2'd1;
-      end
-      reserved <= reserved + (grant_ok ? 5'd4 : 5'd0) - {2'b00, release_count};
+      queue_head  <= next_head;
+      queue_count <= next_count + {2'b00, granting};
+      busy_count  <= (next_busy != 2'd0) ? next_busy - 2'd1 : 2'd0;
     end
   end
 
   // ==========================================================================
   // Drain
   // ==========================================================================
-  logic flush_drain;
-  logic all_empty;
+  // Occupancies are registered where they arrive, so the flag clears one cycle
+  // after every partition has reported none. The power controller's drain is
+  // registered on the way from the west column.
+  logic [3:0] occupancy_zero;
+  logic       flush_drain;
+  logic       power_drain;
+  logic       all_empty;
 
-  assign all_empty = (fq_occupancy == '0) & (granted == 4'b0000);
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      occupancy_zero[p] <= fq_occupancy[OCC_W*p +: OCC_W] == '0;
+    end
+  end
+
+  assign all_empty = (&occupancy_zero) & (granted == 4'b0000);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_drain <= 1'b0;
+      power_drain <= 1'b0;
     end else begin
       flush_drain <= cmd_flush | (flush_drain & ~all_empty);
+      power_drain <= pwr_drain;
     end
   end
 
-  assign fg_drain = flush_drain | pwr_drain;
+  assign fg_drain = flush_drain | power_drain;
 
   // ==========================================================================
   // Checks
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (!rst_n) (fb_valid & (fb_valid - 4'd1)) == 4'd0);
+  // The counts above rest on the expected beats, so every beat on fb_* must
+  // come from the partition sent to and in the expected cycle, and the
+  // reservations must keep the register files from overflowing.
+  assert property (@(posedge clk) disable iff (!rst_n) fb_valid == (beat_source & {4{beat_valid}}));
+  assert property (@(posedge clk) disable iff (!rst_n) (fb_valid & fb_last) == (beat_source & {4{beat_last}}));
   assert property (@(posedge clk) disable iff (!rst_n) reserved <= 5'd16);
+  assert property (@(posedge clk) disable iff (!rst_n) {1'b0, fifo_count} + {3'b000, reserved} <= 8'(FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(fg_grant) && $onehot0(fg_send));
 
 endmodule

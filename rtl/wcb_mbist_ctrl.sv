@@ -82,6 +82,22 @@ module wcb_mbist_ctrl
   assign busy    = pending | (mode != IDLE);
 
   // ==========================================================================
+  // Partition results
+  // ==========================================================================
+  // Results cross the die from the partition row in two stages.
+  logic [3:0] done_arrived;
+  logic [3:0] fail_arrived;
+  logic [3:0] done_seen;
+  logic [3:0] fail_seen;
+
+  always_ff @(posedge clk) begin
+    done_arrived <= part_done;
+    fail_arrived <= part_fail;
+    done_seen    <= done_arrived;
+    fail_seen    <= fail_arrived;
+  end
+
+  // ==========================================================================
   // Sequencer
   // ==========================================================================
   logic [2:0] element;
@@ -145,7 +161,7 @@ module wcb_mbist_ctrl
           mode <= WAIT;
         end
         default: begin
-          if (&part_done) begin
+          if (&done_seen) begin
             mode <= IDLE;
           end
         end
@@ -171,18 +187,30 @@ module wcb_mbist_ctrl
   // Compare and status
   // ==========================================================================
   // Read data is compared in the cycle after the read, as the register file
-  // output is valid then.
-  logic compare;
-  logic expect_bit;
-  logic mismatch;
+  // output is valid then. Each register file is reduced on its own and the
+  // six results are combined a cycle later.
+  localparam int BANKS = FIFO_W / 64;
 
-  assign mismatch = expect_bit ? ~(&bist_rdata) : (|bist_rdata);
+  logic             compare;
+  logic             expect_bit;
+  logic             bank_compare;
+  logic [BANKS-1:0] bank_mismatch;
+  logic             mismatch;
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_mismatch[b] <= expect_bit ? ~(&bist_rdata[64*b +: 64]) : (|bist_rdata[64*b +: 64]);
+    end
+  end
+
+  assign mismatch = |bank_mismatch;
 
   // The partitions finish long after the 640-cycle top March, so their done
   // bits from any earlier run have dropped before WAIT reads them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare     <= 1'b0;
+      bank_compare <= 1'b0;
       expect_bit  <= 1'b0;
       fifo_fail   <= 1'b0;
       part_fail_seen <= 4'b0000;
@@ -190,8 +218,9 @@ module wcb_mbist_ctrl
       fail        <= 1'b0;
       finish      <= 1'b0;
     end else begin
-      compare    <= bist_ren;
-      expect_bit <= read_bit;
+      compare      <= bist_ren;
+      bank_compare <= compare;
+      expect_bit   <= read_bit;
       finish     <= 1'b0;
       if (accept) begin
         fifo_fail   <= 1'b0;
@@ -199,13 +228,13 @@ module wcb_mbist_ctrl
         done        <= 1'b0;
         fail        <= 1'b0;
       end else begin
-        if (compare && mismatch) begin
+        if (bank_compare && mismatch) begin
           fifo_fail <= 1'b1;
         end
-        if (mode == WAIT && (&part_done)) begin
-          part_fail_seen <= part_fail;
+        if (mode == WAIT && (&done_seen)) begin
+          part_fail_seen <= fail_seen;
           done        <= 1'b1;
-          fail        <= fifo_fail | (|part_fail);
+          fail        <= fifo_fail | (|fail_seen);
           finish      <= 1'b1;
         end
       end

@@ -32,12 +32,22 @@ module wcb_pwr_ctrl
   output logic [2:0] state
 );
 
-  // Steps counted from state entry
-  localparam logic [4:0] RESET_LAST   = 5'd15;
-  localparam logic [4:0] RELEASE_LAST = 5'd19;
-  localparam logic [4:0] OFF_RESET    = 5'd0;
-  localparam logic [4:0] OFF_CLOCK    = 5'd4;
-  localparam logic [4:0] OFF_REQUEST  = 5'd5;
+  // Steps counted from state entry. Partition reset and isolation reach the
+  // partitions through one register stage, so on power-on both change here
+  // one step early and the partitions see them in w+16 and w+20.
+  localparam logic [4:0] WAKE_RESET_LAST = 5'd14;
+  localparam logic [4:0] WAKE_ISO_LAST   = 5'd18;
+  localparam logic [4:0] BIST_RESET_LAST = 5'd15;
+  localparam logic [4:0] RELEASE_LAST    = 5'd19;
+  localparam logic [4:0] OFF_RESET       = 5'd0;
+  localparam logic [4:0] OFF_CLOCK       = 5'd4;
+  localparam logic [4:0] OFF_REQUEST     = 5'd5;
+
+  // Idle is trusted from this step of a drain. fg_hold takes one register
+  // stage to the partitions and st_idle two on the way back, and an idle
+  // reported from before the hold reached a partition must have left the
+  // pipeline, so the two-step wait of an unstaged loop grows by three.
+  localparam logic [4:0] IDLE_SETTLED = 5'd5;
 
   // MBIST phases
   localparam logic [1:0] BIST_DRAIN = 2'd0;
@@ -64,6 +74,18 @@ module wcb_pwr_ctrl
     .q   (rail_q)
   );
 
+  // Idle crosses the die from the partition row in two stages, and the FIFO
+  // state from the north band in one.
+  logic [3:0] idle_arrived;
+  logic       all_idle;
+  logic       fifo_empty_q;
+
+  always_ff @(posedge clk) begin
+    idle_arrived <= part_idle;
+    all_idle     <= &idle_arrived;
+    fifo_empty_q <= fifo_empty;
+  end
+
   // ==========================================================================
   // Sequencer
   // ==========================================================================
@@ -77,11 +99,11 @@ module wcb_pwr_ctrl
   logic       hold_q;
   logic       drain_q;
   logic       go_q;
-  logic       all_idle;
   logic       settled;
+  logic       idle_settled;
 
-  assign all_idle = &part_idle;
-  assign settled  = step >= 5'd2;
+  assign settled      = step >= 5'd2;
+  assign idle_settled = step >= IDLE_SETTLED;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,7 +146,7 @@ module wcb_pwr_ctrl
             state   <= PWR_AWAKE;
             hold_q  <= 1'b0;
             drain_q <= 1'b0;
-          end else if (settled && all_idle) begin
+          end else if (idle_settled && all_idle) begin
             state   <= PWR_OFF_REQ;
             step    <= 5'd0;
             iso_q   <= 1'b1;
@@ -184,12 +206,14 @@ module wcb_pwr_ctrl
         // Clocks run with reset held for 16 cycles, then 4 more before the
         // clamps open.
         PWR_WAKE: begin
-          if (step == RESET_LAST) begin
+          if (step == WAKE_RESET_LAST) begin
             reset_q <= 1'b0;
+          end
+          if (step == WAKE_ISO_LAST) begin
+            iso_q <= 1'b0;
           end
           if (step == RELEASE_LAST) begin
             state   <= PWR_AWAKE;
-            iso_q   <= 1'b0;
             awake_q <= 1'b1;
             hold_q  <= 1'b0;
           end
@@ -198,7 +222,7 @@ module wcb_pwr_ctrl
         PWR_MBIST: begin
           case (bist_phase)
             BIST_DRAIN: begin
-              if (settled && all_idle && fifo_empty) begin
+              if (idle_settled && all_idle && fifo_empty_q) begin
                 bist_phase <= BIST_RUN;
                 go_q       <= 1'b1;
                 drain_q    <= 1'b0;
@@ -212,7 +236,7 @@ module wcb_pwr_ctrl
               end
             end
             default: begin
-              if (step == RESET_LAST) begin
+              if (step == BIST_RESET_LAST) begin
                 reset_q <= 1'b0;
               end
               if (step == RELEASE_LAST) begin
@@ -236,10 +260,11 @@ module wcb_pwr_ctrl
   // Outputs
   // ==========================================================================
   // Test mode overrides follow the flops, so scan shift and capture always
-  // see open clamps, running partition clocks and no off request. In
-  // functional mode a core reset isolates and resets the partitions at once.
-  assign part_iso    = (iso_q | ~rst_n) & ~test_mode;
-  assign part_rst_n  = rst_n & (test_mode | ~reset_q);
+  // see running partition clocks and no off request. Isolation and partition
+  // reset are staged on their way to the partitions and forced after the
+  // last stage instead.
+  assign part_iso    = iso_q;
+  assign part_rst_n  = ~reset_q;
   assign part_clk_en = clk_en_q | test_mode;
   assign pm_off_req  = off_req_q & ~test_mode;
   assign pm_awake    = awake_q;

@@ -94,6 +94,9 @@ module wcb_top
   logic       part_clk_en;
   logic       core_rst_n;
   logic       axi_rst_n;
+  logic [3:0] port_rst_n;
+  logic [3:0] reset_stage;
+  logic [3:0] part_reset_n;
 
   wcb_clk_ctrl u_clk_ctrl (
     .clk_core    (clk_core),
@@ -108,26 +111,31 @@ module wcb_top
   );
 
   wcb_rst_ctrl u_rst_ctrl (
-    .core_clk     (core_clk),
-    .axi_clk      (axi_clk),
-    .rst_core_n   (rst_core_n),
-    .axil_aresetn (axil_aresetn),
-    .test_mode    (test_mode),
-    .core_rst_n   (core_rst_n),
-    .axi_rst_n    (axi_rst_n)
+    .core_clk       (core_clk),
+    .axi_clk        (axi_clk),
+    .rst_core_n     (rst_core_n),
+    .axil_aresetn   (axil_aresetn),
+    .test_mode      (test_mode),
+    .part_rst_in_n  (reset_stage),
+    .core_rst_n     (core_rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .port_rst_n     (port_rst_n),
+    .part_rst_out_n (part_reset_n)
   );
 
   // ==========================================================================
   // Partition signals
   // ==========================================================================
   // raw_* leave the partitions on VDD_WCB and are read only by the clamps.
-  logic [3:0]                        part_iso;
-  logic                              part_rst_n;
+  logic [3:0]                        clamp_iso;
+  logic [3:0]                        port_iso;
+  logic [3:0]                        part_hold;
+  logic [3:0]                        part_start;
+  logic [3:0][7:0]                   part_age_limit;
+  logic [3:0][OCC_W-1:0]             part_high_water;
   logic [3:0]                        fg_grant;
   logic [3:0]                        fg_send;
   logic                              fg_drain;
-  logic                              fg_hold;
-  logic                              part_mbist_start;
 
   logic [3:0]                        raw_xb_ready;
   logic [3:0]                        raw_fq_cand;
@@ -184,7 +192,7 @@ module wcb_top
   // ==========================================================================
   wcb_part u_part0 (
     .clk            (part_clk[0]),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_reset_n[0]),
     .xb_valid       (xb0_valid),
     .xb_ready       (raw_xb_ready[0]),
     .xb_addr        (xb0_addr),
@@ -199,7 +207,7 @@ module wcb_top
     .fg_grant       (fg_grant[0]),
     .fg_send        (fg_send[0]),
     .fg_drain       (fg_drain),
-    .fg_hold        (fg_hold),
+    .fg_hold        (part_hold[0]),
     .fb_valid       (raw_fb_valid[0]),
     .fb_addr        (raw_fb_addr[0]),
     .fb_data        (raw_fb_data[0]),
@@ -207,8 +215,8 @@ module wcb_top
     .fb_poison      (raw_fb_poison[0]),
     .fb_last        (raw_fb_last[0]),
     .fb_line_poison (raw_fb_line_poison[0]),
-    .cfg_age_limit  (cfg_age_limit),
-    .cfg_high_water (cfg_high_water),
+    .cfg_age_limit  (part_age_limit[0]),
+    .cfg_high_water (part_high_water[0]),
     .st_idle        (raw_st_idle[0]),
     .st_ecc_corr    (raw_st_ecc_corr[0]),
     .st_ecc_uncorr  (raw_st_ecc_uncorr[0]),
@@ -219,14 +227,14 @@ module wcb_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:0]),
     .scan_out       (raw_scan_out[0]),
-    .mbist_start    (part_mbist_start),
+    .mbist_start    (part_start[0]),
     .mbist_done     (raw_mbist_done[0]),
     .mbist_fail     (raw_mbist_fail[0])
   );
 
   wcb_part u_part1 (
     .clk            (part_clk[1]),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_reset_n[1]),
     .xb_valid       (xb1_valid),
     .xb_ready       (raw_xb_ready[1]),
     .xb_addr        (xb1_addr),
@@ -241,7 +249,7 @@ module wcb_top
     .fg_grant       (fg_grant[1]),
     .fg_send        (fg_send[1]),
     .fg_drain       (fg_drain),
-    .fg_hold        (fg_hold),
+    .fg_hold        (part_hold[1]),
     .fb_valid       (raw_fb_valid[1]),
     .fb_addr        (raw_fb_addr[1]),
     .fb_data        (raw_fb_data[1]),
@@ -249,8 +257,8 @@ module wcb_top
     .fb_poison      (raw_fb_poison[1]),
     .fb_last        (raw_fb_last[1]),
     .fb_line_poison (raw_fb_line_poison[1]),
-    .cfg_age_limit  (cfg_age_limit),
-    .cfg_high_water (cfg_high_water),
+    .cfg_age_limit  (part_age_limit[1]),
+    .cfg_high_water (part_high_water[1]),
     .st_idle        (raw_st_idle[1]),
     .st_ecc_corr    (raw_st_ecc_corr[1]),
     .st_ecc_uncorr  (raw_st_ecc_uncorr[1]),
@@ -261,14 +269,14 @@ module wcb_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:8]),
     .scan_out       (raw_scan_out[1]),
-    .mbist_start    (part_mbist_start),
+    .mbist_start    (part_start[1]),
     .mbist_done     (raw_mbist_done[1]),
     .mbist_fail     (raw_mbist_fail[1])
   );
 
   wcb_part u_part2 (
     .clk            (part_clk[2]),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_reset_n[2]),
     .xb_valid       (xb2_valid),
     .xb_ready       (raw_xb_ready[2]),
     .xb_addr        (xb2_addr),
@@ -283,7 +291,7 @@ module wcb_top
     .fg_grant       (fg_grant[2]),
     .fg_send        (fg_send[2]),
     .fg_drain       (fg_drain),
-    .fg_hold        (fg_hold),
+    .fg_hold        (part_hold[2]),
     .fb_valid       (raw_fb_valid[2]),
     .fb_addr        (raw_fb_addr[2]),
     .fb_data        (raw_fb_data[2]),
@@ -291,8 +299,8 @@ module wcb_top
     .fb_poison      (raw_fb_poison[2]),
     .fb_last        (raw_fb_last[2]),
     .fb_line_poison (raw_fb_line_poison[2]),
-    .cfg_age_limit  (cfg_age_limit),
-    .cfg_high_water (cfg_high_water),
+    .cfg_age_limit  (part_age_limit[2]),
+    .cfg_high_water (part_high_water[2]),
     .st_idle        (raw_st_idle[2]),
     .st_ecc_corr    (raw_st_ecc_corr[2]),
     .st_ecc_uncorr  (raw_st_ecc_uncorr[2]),
@@ -303,14 +311,14 @@ module wcb_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[23:16]),
     .scan_out       (raw_scan_out[2]),
-    .mbist_start    (part_mbist_start),
+    .mbist_start    (part_start[2]),
     .mbist_done     (raw_mbist_done[2]),
     .mbist_fail     (raw_mbist_fail[2])
   );
 
   wcb_part u_part3 (
     .clk            (part_clk[3]),
-    .rst_n          (part_rst_n),
+    .rst_n          (part_reset_n[3]),
     .xb_valid       (xb3_valid),
     .xb_ready       (raw_xb_ready[3]),
     .xb_addr        (xb3_addr),
@@ -325,7 +333,7 @@ module wcb_top
     .fg_grant       (fg_grant[3]),
     .fg_send        (fg_send[3]),
     .fg_drain       (fg_drain),
-    .fg_hold        (fg_hold),
+    .fg_hold        (part_hold[3]),
     .fb_valid       (raw_fb_valid[3]),
     .fb_addr        (raw_fb_addr[3]),
     .fb_data        (raw_fb_data[3]),
@@ -333,8 +341,8 @@ module wcb_top
     .fb_poison      (raw_fb_poison[3]),
     .fb_last        (raw_fb_last[3]),
     .fb_line_poison (raw_fb_line_poison[3]),
-    .cfg_age_limit  (cfg_age_limit),
-    .cfg_high_water (cfg_high_water),
+    .cfg_age_limit  (part_age_limit[3]),
+    .cfg_high_water (part_high_water[3]),
     .st_idle        (raw_st_idle[3]),
     .st_ecc_corr    (raw_st_ecc_corr[3]),
     .st_ecc_uncorr  (raw_st_ecc_uncorr[3]),
@@ -345,7 +353,7 @@ module wcb_top
     .scan_en        (scan_en),
     .scan_in        (scan_in[31:24]),
     .scan_out       (raw_scan_out[3]),
-    .mbist_start    (part_mbist_start),
+    .mbist_start    (part_start[3]),
     .mbist_done     (raw_mbist_done[3]),
     .mbist_fail     (raw_mbist_fail[3])
   );
@@ -355,7 +363,8 @@ module wcb_top
   // ==========================================================================
   for (genvar p = 0; p < 4; p++) begin : g_clamp
     wcb_clamp u_clamp (
-      .iso               (part_iso[p]),
+      .iso               (clamp_iso[p]),
+      .ready_iso         (port_iso[p]),
       .xb_ready_in       (raw_xb_ready[p]),
       .fq_cand_in        (raw_fq_cand[p]),
       .fq_first_in       (raw_fq_first[p]),
@@ -429,6 +438,7 @@ module wcb_top
   logic              bist_busy;
   logic [3:0]        bist_part_fail;
   logic              bist_fifo_fail;
+  logic              part_mbist_start;
 
   wcb_axil_regs u_regs (
     .axi_clk            (axi_clk),
@@ -483,6 +493,7 @@ module wcb_top
   // Power controller
   // ==========================================================================
   logic iso;
+  logic part_rst_n;
   logic pwr_hold;
   logic pwr_drain;
   logic fifo_empty;
@@ -511,13 +522,49 @@ module wcb_top
     .state        (pwr_state)
   );
 
-  assign part_iso = {4{iso}};
-  assign fg_hold  = pwr_hold | ~cfg_enable;
+  // ==========================================================================
+  // Partition controls
+  // ==========================================================================
+  // Every control from the west column reaches the partitions through a
+  // register per partition, which the placer puts near that partition, so no
+  // single-cycle path crosses the die. Settings take a further stage in the
+  // west column, where they also move from clk_axi to clk_core. The stages
+  // fill within the eight-cycle minimum of a core reset and take no reset.
+  logic [7:0]            age_limit_core;
+  logic [OCC_W-1:0]      high_water_core;
+  logic [3:0]            iso_stage;
+  logic [3:0]            port_iso_stage;
+
+  always_ff @(posedge core_clk) begin
+    age_limit_core  <= cfg_age_limit;
+    high_water_core <= cfg_high_water;
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      iso_stage[p]       <= iso;
+      port_iso_stage[p]  <= iso;
+      reset_stage[p]     <= part_rst_n;
+      part_hold[p]       <= pwr_hold | ~cfg_enable;
+      part_start[p]      <= part_mbist_start;
+      part_age_limit[p]  <= age_limit_core;
+      part_high_water[p] <= high_water_core;
+    end
+  end
+
+  // Test-mode forcing follows the last stage, so whatever the chains shift
+  // through the stages, the clamps stay open and the partition reset follows
+  // the test reset alone (in the reset controller). The ready clamp also
+  // closes with the reset synchronizer of its port.
+  assign clamp_iso    = iso_stage & {4{~test_mode}};
+  assign port_iso     = (port_iso_stage | ~port_rst_n) & {4{~test_mode}};
 
   // ==========================================================================
   // Flush scheduler
   // ==========================================================================
   logic [6:0] fifo_count;
+  logic       beat_valid;
+  logic [3:0] beat_source;
 
   wcb_flush_sched u_sched (
     .clk          (core_clk),
@@ -533,15 +580,17 @@ module wcb_top
     .fifo_count   (fifo_count),
     .fg_grant     (fg_grant),
     .fg_send      (fg_send),
-    .fg_drain     (fg_drain)
+    .fg_drain     (fg_drain),
+    .beat_valid   (beat_valid),
+    .beat_source  (beat_source)
   );
 
   // ==========================================================================
   // Beat selection
   // ==========================================================================
-  // Only the partition at the head of the send order drives a valid beat,
-  // so the beats are merged with AND-OR on fb_valid.
-  logic                   beat_valid;
+  // Beats are merged with AND-OR on the partition the scheduler last sent to,
+  // a flop, so fb_valid is not on the path into the FIFO and the output
+  // register.
   logic [BEAT_ADDR_W-1:0] beat_addr;
   logic [DATA_W-1:0]      beat_data;
   logic [BYTES-1:0]       beat_mask;
@@ -558,16 +607,15 @@ module wcb_top
     beat_last        = 1'b0;
     beat_line_poison = 1'b0;
     for (int p = 0; p < 4; p++) begin
-      beat_addr        = beat_addr | (fb_addr[p] & {BEAT_ADDR_W{fb_valid[p]}});
-      beat_data        = beat_data | (fb_data[p] & {DATA_W{fb_valid[p]}});
-      beat_mask        = beat_mask | (fb_mask[p] & {BYTES{fb_valid[p]}});
-      beat_poison      = beat_poison | (fb_poison[p] & {BYTES{fb_valid[p]}});
-      beat_last        = beat_last | (fb_last[p] & fb_valid[p]);
-      beat_line_poison = beat_line_poison | (fb_line_poison[p] & fb_valid[p]);
+      beat_addr        = beat_addr | (fb_addr[p] & {BEAT_ADDR_W{beat_source[p]}});
+      beat_data        = beat_data | (fb_data[p] & {DATA_W{beat_source[p]}});
+      beat_mask        = beat_mask | (fb_mask[p] & {BYTES{beat_source[p]}});
+      beat_poison      = beat_poison | (fb_poison[p] & {BYTES{beat_source[p]}});
+      beat_last        = beat_last | (fb_last[p] & beat_source[p]);
+      beat_line_poison = beat_line_poison | (fb_line_poison[p] & beat_source[p]);
     end
   end
 
-  assign beat_valid = |fb_valid;
   assign beat_word  = {{(FIFO_W-DATA_W-2*BYTES-BEAT_ADDR_W-2){1'b0}},
                        beat_line_poison, beat_last, beat_addr, beat_poison, beat_mask, beat_data};
 

@@ -44,7 +44,15 @@ module wcb_up_port
   assign beat_last        = head_word[DATA_W+2*BYTES+BEAT_ADDR_W];
   assign beat_line_poison = head_word[DATA_W+2*BYTES+BEAT_ADDR_W+1];
 
-  assign send_poison = (line_poison_mode & beat_line_poison) ? beat_mask : beat_poison;
+  // The option is a clk_axi register in the west column and is taken into
+  // clk_core here first.
+  logic line_poison_on;
+
+  always_ff @(posedge clk) begin
+    line_poison_on <= line_poison_mode;
+  end
+
+  assign send_poison = (line_poison_on & beat_line_poison) ? beat_mask : beat_poison;
 
   // ==========================================================================
   // Credits
