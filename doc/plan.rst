@@ -254,6 +254,19 @@ takes one beat per cycle.
 the power controller or MBIST drains. ``fg_hold`` is high while CTRL.ENABLE is
 0, or while the power controller or MBIST holds the inputs.
 
+The scheduler does not read ``fb_valid``. A partition sends exactly
+``fq_nbeats`` beats in the cycles after ``fg_send``, so the scheduler counts
+the beats of each line from its own send, and the FIFO write, the credits and
+the reservations run from that count. Assertions check that the partition's
+``fb_valid`` and ``fb_last`` match the count.
+
+The settings, the isolation controls, the partition reset, ``fg_hold`` and
+the MBIST start leave the west column through one register per partition,
+because a single cycle cannot span the 700 um from the west column to
+u_part3 with logic on both ends. These controls are static or change only
+through the power controller's sequence, whose cycle counts allow for the
+extra stage.
+
 4.2 FIFO and upward port
 ------------------------
 
@@ -421,7 +434,8 @@ The reset sources are listed below.
 ============  ========  ======================  ================================================
 Reset         Clock     Synchronizer            Resets
 ============  ========  ======================  ================================================
-rst_core_n    clk_core  wcb_rst_sync            Every clk_core register of the top
+rst_core_n    clk_core  wcb_rst_sync            Every clk_core register of the top, with one
+                                                 more synchronizer for each crossbar ready
 axil_aresetn  clk_axi   wcb_rst_sync            The AXI4-Lite slave and the control registers
 rst_n         clk       Power controller flop   Every register of a partition
 ============  ========  ======================  ================================================
