@@ -227,6 +227,8 @@ The power controller switches the partitions off and on in a closed four-phase
 handshake with the chip's switch controller. Its states are reported in
 STATUS.POWER_STATE, and the specification, section 4.4, gives the state table.
 The normal sequence is shown below, with cycle numbers counted in clk_core.
+The cycles of the partition reset and the isolation are those seen at the
+partition pins and at the clamps, after their per-partition registers.
 
 =====  ==============  ==========================================================
 Step   Cycle           Event
@@ -380,7 +382,8 @@ MBIST        [8]      FIFO_FAIL    RO      0      The FIFO register files failed
 ===========  =======  ===========  ======  =====  ==========================================
 
 The counters count events, so several in one cycle add. A read with a
-corrected half and an uncorrectable half counts in both. ECC events are
+corrected half and an uncorrectable half counts in both, and a read counts at
+most one event of each kind, whatever its byte enables. ECC events are
 counted for every merge read and flush read of the data macros whose data is
 used. A merge read whose data is replaced by a forwarded result counts
 nothing, because the macro can still hold a word of an earlier line that the
@@ -618,7 +621,11 @@ pm_awake rises. up_credit is ignored while the core is in reset.
 The clk_axi domain keeps running. CTRL, AGE_LIMIT, HIGH_WATER and CREDIT_INIT
 keep their values. A read of a clk_core register returns its reset value while
 the core is in reset. A FLUSH, MBIST_START or CLEAR written then is dropped,
-and the write itself completes with OKAY.
+and the write itself completes with OKAY. The core leaves reset two or three
+cycles after rst_core_n rises, depending on when the synchronizer's first stage
+settles, so a command whose W handshake completes within 4 clk_core cycles
+after the rise may be dropped. A command completing from the fifth cycle on is
+always taken.
 
 7.3 AXI reset alone
 -------------------

@@ -203,11 +203,12 @@ specification, section 5.3, with age first, then full lines, then the
 high-water mark, then the drain. On a grant in cycle g the flush engine marks
 the entry flushing at the end of g. In g+1 it takes the read set from the
 sector-written bits, which by then include a write matched in g, and queues
-one flush read to each lane in the set. A flush read that reaches an empty
-queue in the lane's read slot takes that slot at once. Otherwise it waits at
-the head of its queue until no older merge of the same entry and sector lies
-between its read and write slots, so it reads settled data, check bits and
-masks.
+one flush read to each lane in the set. A flush read may take the lane's read
+slot only when no older merge of the same entry and sector lies between its
+read and write slots, which is the case when neither of the two read slots
+before it went to such a merge. The rule holds whether the read waits at the
+head of its queue or reaches an empty queue in a read slot, so every flush
+read sees settled data, check bits and masks.
 
 Each lane queue is in order, so every write matched before the flushing bit
 was set is merged before the flush read of its sector. A write in the grant
