@@ -15,10 +15,17 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
 
-  // Write port, per-bit mask
-  always_ff @(posedge wclk) begin
+  // Write port, per-bit mask. A write of every bit whose data equals the
+  // armed pattern is stored with the flip mask applied, once.
+  always @(posedge wclk) begin
     if (wen_in) begin
-      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (wcb_tb_mem_pkg::rf_flip_armed && wmask_in == '1 && wdata_in == wcb_tb_mem_pkg::rf_flip_match) begin
+        mem[waddr_in] <= wdata_in ^ wcb_tb_mem_pkg::rf_flip_mask;
+        wcb_tb_mem_pkg::rf_flip_armed = 1'b0;
+        wcb_tb_mem_pkg::rf_flip_count = wcb_tb_mem_pkg::rf_flip_count + 1;
+      end else begin
+        mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      end
     end
   end
 

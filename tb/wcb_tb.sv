@@ -205,6 +205,12 @@ module wcb_tb;
   longint       first_beat_mark;
   bit           first_beat_armed;
 
+  // Expected line order on the upward port
+  bit           order_on;
+  bit [32:0]    order_tag [$];
+  longint       order_earliest [$];
+  longint       order_latest [$];
+
   // Expected error counts
   int unsigned  expected_corr;
   int unsigned  expected_uncorr;
@@ -471,7 +477,36 @@ module wcb_tb;
     end
     sb.beat(up_addr, up_data, up_mask, up_poison, up_last);
     line_open_at_port = !up_last;
+    if (order_on && up_last)
+      check_order(up_addr[34:2]);
   endtask
+
+  // Lines named in the order queue must leave in that order, each within
+  // its own window of cycles.
+  function automatic void check_order(bit [32:0] tag);
+    if (order_tag.size() == 0) begin
+      fail($sformatf("line %h left after the expected order was complete", tag));
+      return;
+    end
+    if (tag != order_tag[0])
+      fail($sformatf("line %h left where line %h was expected", tag, order_tag[0]));
+    else if (cycle < order_earliest[0])
+      fail($sformatf("line %h left in cycle %0d, expected from cycle %0d", tag, cycle,
+                     order_earliest[0]));
+    else if (cycle > order_latest[0])
+      fail($sformatf("line %h left in cycle %0d, expected by cycle %0d", tag, cycle,
+                     order_latest[0]));
+    void'(order_tag.pop_front());
+    void'(order_earliest.pop_front());
+    void'(order_latest.pop_front());
+  endfunction
+
+  function automatic void expect_line(bit [39:0] addr, longint earliest = 0,
+                                      longint latest = 64'h7fff_ffff_ffff_ffff);
+    order_tag.push_back(addr[39:7]);
+    order_earliest.push_back(earliest);
+    order_latest.push_back(latest);
+  endfunction
 
   task automatic sample_credit();
     if (up_credit)
@@ -687,6 +722,10 @@ module wcb_tb;
       returned_hist[i] = 0;
     for (int p = 0; p < 4; p++)
       xb_busy[p] = 0;
+    order_on = 0;
+    order_tag.delete();
+    order_earliest.delete();
+    order_latest.delete();
   endfunction
 
   function automatic void apply_axi_reset();
@@ -1007,6 +1046,10 @@ module wcb_tb;
     axi_b_hold          = 0;
     axi_r_hold          = 0;
     scan_clock_run      = 0;
+    order_on            = 0;
+    order_tag.delete();
+    order_earliest.delete();
+    order_latest.delete();
     expected_corr       = 0;
     expected_uncorr     = 0;
     wcb_tb_mem_pkg::flip_armed = 0;
@@ -1097,6 +1140,21 @@ module wcb_tb;
         return;
       end
     end
+  endtask
+
+  task automatic run_mbist_command();
+    bit     done_fell;
+    longint start;
+    axi_write(REG_CTRL, {28'd0, 1'b1, 1'b0, shadow_line_poison, shadow_enable});
+    done_fell = 0;
+    start     = cycle;
+    while (!(done_fell && mbist_done === 1'b1) && cycle - start < 30000) begin
+      if (mbist_done !== 1'b1)
+        done_fell = 1;
+      step();
+    end
+    if (!done_fell || mbist_done !== 1'b1)
+      fail("MBIST from the register did not run to the end");
   endtask
 
   task automatic check_readies_low(int cycles, string why);
@@ -1368,7 +1426,22 @@ module wcb_tb;
     expect_reg(REG_ECC_UNCORR, expected_uncorr);
   endtask
 
+  task automatic wait_check_injection(int unsigned count);
+    longint start;
+    wait_ports();
+    start = cycle;
+    while (wcb_tb_mem_pkg::check_flip_count == count && cycle - start < 300)
+      step();
+    if (wcb_tb_mem_pkg::check_flip_count != count + 1) begin
+      fail("check-bit injection found no write");
+      wcb_tb_mem_pkg::check_flip_armed = 0;
+    end
+    step(4);
+  endtask
+
   task automatic test_ecc();
+    bit [39:0]   addr;
+    int unsigned count;
     axi_write(REG_AGE_LIMIT, 0);
     axi_write(REG_ERR_CLEAR, 1);
     expected_corr   = 0;
@@ -1393,6 +1466,33 @@ module wcb_tb;
     push_write(0, sector_addr(0, 240, 0), rand_be());
     ecc_case(0, 2, 0, 1, 41);
     set_ctrl(1, 0);
+
+    // Check bits 18 to 20 are written as zero and never read, so a flip
+    // there counts nothing.
+    phase("Single and double errors in the check bits");
+    for (int b = 0; b < 21; b++) begin
+      addr  = sector_addr(0, 260 + b, 0);
+      count = wcb_tb_mem_pkg::check_flip_count;
+      wcb_tb_mem_pkg::check_flip_mask  = 21'd1 << b;
+      wcb_tb_mem_pkg::check_flip_armed = 1;
+      push_write(0, addr, '1);
+      wait_check_injection(count);
+      if (b < 18)
+        expected_corr++;
+    end
+    for (int h = 0; h < 2; h++) begin
+      addr  = sector_addr(0, 290 + h, 0);
+      count = wcb_tb_mem_pkg::check_flip_count;
+      wcb_tb_mem_pkg::check_flip_mask  = (21'd1 << (9 * h + 2)) | (21'd1 << (9 * h + 7));
+      wcb_tb_mem_pkg::check_flip_armed = 1;
+      push_write(0, addr, '1);
+      wait_check_injection(count);
+      sb.mark_ecc_poison(addr, h, '0);
+      expected_uncorr++;
+    end
+    drain(600);
+    expect_reg(REG_ECC_CORR, expected_corr);
+    expect_reg(REG_ECC_UNCORR, expected_uncorr);
 
     phase("Errors under traffic on the other ports");
     push_random(100, 8, 300);
@@ -1588,6 +1688,8 @@ module wcb_tb;
 
   task automatic test_power();
     int unsigned rises;
+    int unsigned withdrawn;
+    longint      start;
 
     phase("Off and on in mid-traffic, rail delays of 0 and many cycles");
     push_random(200, 16, 0);
@@ -1630,7 +1732,66 @@ module wcb_tb;
     wait_rail(1, 100);
     wait_awake();
 
+    // pm_awake falls as the partitions are isolated. A withdrawal before
+    // pm_off_req rises powers the partitions on again without an off.
+    phase("Sleep request withdrawn after isolation, before pm_off_req");
+    withdrawn = 0;
+    for (int k = 0; k < 8; k++) begin
+      switch_off_delay = 3;
+      switch_on_delay  = 3;
+      push_write(0, sector_addr(0, 380 + k, 2), rand_be());
+      wait_ports();
+      rises = off_req_rises;
+      pm_sleep_req = 1'b1;
+      start = cycle;
+      while (pm_awake === 1'b1 && cycle - start < 400)
+        step();
+      step(k);
+      pm_sleep_req = 1'b0;
+      start = cycle;
+      while (pm_awake !== 1'b1 && cycle - start < 200) begin
+        if (off_req_rises == rises && pm_rail_good !== 1'b1)
+          fail("rail went off although pm_off_req never rose");
+        step();
+      end
+      if (pm_awake !== 1'b1)
+        fail($sformatf("pm_awake not back after a withdrawal %0d cycles into isolation", k));
+      else if (off_req_rises == rises) begin
+        withdrawn++;
+        if (cycle - start > 30)
+          fail($sformatf("power-on took %0d cycles after a withdrawal before pm_off_req",
+                         cycle - start));
+      end
+      wait_out(200);
+      step(4);
+    end
+    $display("power: %0d of 8 withdrawals after isolation ended without an off", withdrawn);
+
+    // After a core reset with the rail off and the request high, the
+    // controller requests the off again. A withdrawal on the way must still
+    // end in a power-on once the rail returns.
+    phase("Sleep request withdrawn after a core reset with the rail off");
+    for (int k = 0; k < 12; k++) begin
+      switch_off_delay = 2;
+      switch_on_delay  = 6;
+      pm_sleep_req = 1'b1;
+      wait_off_req();
+      wait_rail(0, 50);
+      step(6);
+      pulse_core_reset(8);
+      step(k);
+      pm_sleep_req = 1'b0;
+      wait_rail(1, 100);
+      wait_awake(200);
+      step(2);
+      if (pm_off_req !== 1'b0)
+        fail($sformatf("pm_off_req high after power-on, withdrawal %0d cycles after reset", k));
+      push_write(1, sector_addr(1, 380 + k, 0), rand_be());
+      wait_ports();
+    end
+
     phase("Sleep request withdrawn at every point of a short drain");
+    axi_write(REG_AGE_LIMIT, 0);
     for (int k = 0; k < 14; k++) begin
       switch_off_delay = k % 3;
       switch_on_delay  = 2;
@@ -1647,6 +1808,8 @@ module wcb_tb;
       step(4);
     end
 
+    // With the age limit off, only the power drain can flush the write, so
+    // pm_off_req must still rise within a few hundred cycles.
     phase("Sleep request in the cycle an empty partition accepts a write");
     for (int k = -2; k <= 2; k++) begin
       switch_off_delay = 2;
@@ -1658,7 +1821,7 @@ module wcb_tb;
           pm_sleep_req = 1'b1;
         step();
       end
-      wait_off_req();
+      wait_off_req(300);
       wait_rail(0, 50);
       wait_out(200);
       pm_sleep_req = 1'b0;
@@ -1667,6 +1830,7 @@ module wcb_tb;
       wait_ports();
       step(10);
     end
+    axi_write(REG_AGE_LIMIT, 64);
 
     phase("Core reset while off");
     switch_off_delay = 3;
@@ -1736,9 +1900,10 @@ module wcb_tb;
   // mbist
   // ------------------------------------------------------------------------
   task automatic test_mbist();
-    bit [31:0] value;
-    bit        done_fell;
-    longint    start;
+    bit [31:0]   value;
+    bit          done_fell;
+    longint      start;
+    int unsigned count;
 
     phase("From the register while idle");
     axi_write(REG_CTRL, {28'd0, 1'b1, 1'b0, shadow_line_poison, shadow_enable});
@@ -1747,6 +1912,64 @@ module wcb_tb;
     expect_reg(REG_MBIST, 32'h1, 32'h1f7);
     if (mbist_fail !== 1'b0)
       fail("mbist_fail high after a clean self-test");
+
+    // The first March element writes zeros, so one of those writes stores a
+    // flipped bit that the next element reads back.
+    phase("A flipped bit in a data macro fails the self-test");
+    count = wcb_tb_mem_pkg::flip_count;
+    wcb_tb_mem_pkg::flip_match = '0;
+    wcb_tb_mem_pkg::flip_mask  = 256'd1 << 77;
+    wcb_tb_mem_pkg::flip_armed = 1;
+    axi_write(REG_CTRL, {28'd0, 1'b1, 1'b0, shadow_line_poison, shadow_enable});
+    done_fell = 0;
+    start     = cycle;
+    while (!(done_fell && mbist_done === 1'b1) && cycle - start < 30000) begin
+      if (mbist_done !== 1'b1)
+        done_fell = 1;
+      step();
+    end
+    if (wcb_tb_mem_pkg::flip_count != count + 1) begin
+      fail("no self-test write matched the planted fault");
+      wcb_tb_mem_pkg::flip_armed = 0;
+    end
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b1)
+      fail("self-test with a flipped data bit did not report a fail");
+    axi_read(REG_MBIST, value);
+    $display("mbist: status %h after a planted fault", value);
+    if (value[2:0] !== 3'b011 || value[8] !== 1'b0 || $countones(value[7:4]) != 1)
+      fail($sformatf("MBIST register %h after one planted fault in one partition", value));
+
+    // The FIFO sequencer starts ahead of the partitions, so the first
+    // register-file write of zeros is one of the FIFO's.
+    phase("A flipped bit in a FIFO register file fails the self-test");
+    count = wcb_tb_mem_pkg::rf_flip_count;
+    wcb_tb_mem_pkg::rf_flip_match = '0;
+    wcb_tb_mem_pkg::rf_flip_mask  = 64'd1 << 21;
+    wcb_tb_mem_pkg::rf_flip_armed = 1;
+    run_mbist_command();
+    if (wcb_tb_mem_pkg::rf_flip_count != count + 1) begin
+      fail("no register-file write matched the planted fault");
+      wcb_tb_mem_pkg::rf_flip_armed = 0;
+    end
+    axi_read(REG_MBIST, value);
+    $display("mbist: status %h after a planted register-file fault", value);
+    if (mbist_fail !== 1'b1 || value[2:0] !== 3'b011 || value[8] + $countones(value[7:4]) != 1)
+      fail($sformatf("MBIST register %h after one planted register-file fault", value));
+
+    phase("A flipped check bit fails the self-test");
+    count = wcb_tb_mem_pkg::check_flip_count;
+    wcb_tb_mem_pkg::check_flip_mask  = 21'd1 << 4;
+    wcb_tb_mem_pkg::check_flip_armed = 1;
+    run_mbist_command();
+    if (wcb_tb_mem_pkg::check_flip_count != count + 1) begin
+      fail("no check-macro write took the planted fault");
+      wcb_tb_mem_pkg::check_flip_armed = 0;
+    end
+    axi_read(REG_MBIST, value);
+    $display("mbist: status %h after a planted check-bit fault", value);
+    if (mbist_fail !== 1'b1 || value[2:0] !== 3'b011 || value[8] !== 1'b0 ||
+        $countones(value[7:4]) != 1)
+      fail($sformatf("MBIST register %h after one planted check-bit fault", value));
 
     phase("From the pin in mid-traffic");
     push_random(300, 16, 0);
@@ -1807,36 +2030,68 @@ module wcb_tb;
     bit [39:0] y_addr;
     bit [31:0] be;
     longint    start;
+    int        lines;
     axi_write(REG_AGE_LIMIT, 0);
 
-    phase("Write to an unwritten sector around the flush grant");
-    for (int s = 0; s < 4; s++) begin
-      in_flush = 0;
-      in_new   = 0;
-      for (int offset = 0; offset < 14; offset++) begin
-        push_write(0, sector_addr(0, 16 * s + offset, (s + 1) % 4), rand_be());
-        wait_ports();
-        step(6);
-        fork
-          flush_command();
-          begin
-            step(offset);
-            push_write(0, sector_addr(0, 16 * s + offset, s), rand_be());
-          end
-        join
-        step(24);
-        if (sb.pending_in_line(line_addr(0, 16 * s + offset) >> 7) == 0)
-          in_flush++;
-        else
-          in_new++;
-      end
-      $display("hazards: sector %0d, %0d late writes sent in the flush and %0d in a new entry",
-               s, in_flush, in_new);
+    // The second pass writes the same sector twice, so a late write that
+    // misses the flush opens a second entry of the line, which must leave
+    // after the first.
+    for (int same = 0; same < 2; same++) begin
+      if (same == 0)
+        phase("Write to an unwritten sector around the flush grant");
+      else
+        phase("Write to the same sector around the flush grant");
+      for (int s = 0; s < 4; s++) begin
+        in_flush = 0;
+        in_new   = 0;
+        for (int offset = 0; offset < 14; offset++) begin
+          line = 64 * same + 16 * s + offset;
+          be   = rand_be();
+          push_write(0, sector_addr(0, line, same ? s : (s + 1) % 4), be);
+          wait_ports();
+          step(6);
+          fork
+            flush_command();
+            begin
+              step(offset);
+              push_write(0, sector_addr(0, line, s), same ? (be | rand_be()) : rand_be());
+            end
+          join
+          step(24);
+          if (sb.pending_in_line(line_addr(0, line) >> 7) == 0)
+            in_flush++;
+          else
+            in_new++;
+        end
+        $display("hazards: pass %0d sector %0d, %0d late writes sent in the flush and %0d in a new entry",
+                 same, s, in_flush, in_new);
 
-      // Both outcomes must occur, or the sweep has missed the flush start.
-      if (in_flush == 0 || in_new == 0)
-        fail($sformatf("sweep around the flush start of sector %0d saw one outcome only", s));
+        // Both outcomes must occur, or the sweep has missed the flush start.
+        if (in_flush == 0 || in_new == 0)
+          fail($sformatf("sweep around the flush start of sector %0d saw one outcome only", s));
+      end
+      drain();
     end
+
+    phase("X, gap, X and X, Y, X with gaps in every lane");
+    for (int s = 0; s < 4; s++)
+      for (int gap = 0; gap < 6; gap++) begin
+        x_addr = sector_addr(0, 140 + 8 * s + gap, s);
+        y_addr = sector_addr(0, 139 + 8 * s, s);
+        push_write(0, x_addr, rand_be());
+        wait_ports();
+        step(gap);
+        if (gap % 2 == 1) begin
+          push_write(0, y_addr, rand_be());
+          wait_ports();
+          step(gap);
+        end
+        push_write(0, x_addr, rand_be());
+        wait_ports();
+        step(gap);
+        push_write(0, x_addr, rand_be());
+        wait_ports();
+      end
     drain();
 
     phase("X, Y, X and X, X, X in every lane");
@@ -1916,6 +2171,68 @@ module wcb_tb;
       fail("full-line stream ended before the aged line was checked");
     wait_ports();
     axi_write(REG_AGE_LIMIT, 0);
+    drain();
+
+    // Entries are allocated lowest free first, so with every entry held, the
+    // line that replaces a flushed one takes its index. Entries are visited
+    // in a scrambled order, so that age and index do not rise together.
+    phase("Every entry index: deep merges in one sector, then a full line");
+    axi_write(REG_HIGH_WATER, 127);
+    for (int e = 0; e < 64; e++)
+      push_write(0, sector_addr(0, 500 + e, e % 4), 32'h0000_0ff0);
+    wait_ports();
+    step(10);
+    expect_reg(REG_OCCUPANCY, 32'd64, 32'h7f);
+    for (int visit = 0; visit < 64; visit++) begin
+      int e;
+      e     = (37 * visit + 11) % 64;
+      lines = sb.lines_seen;
+      for (int n = 0; n < 12; n++)
+        push_write(0, sector_addr(0, 500 + e, e % 4), rand_be() & 32'h7fff_fffe);
+      for (int k = 0; k < 4; k++)
+        push_write(0, sector_addr(0, 500 + e, (e + k) % 4), '1);
+      wait_ports();
+      start = cycle;
+      while (sb.pending_in_line(line_addr(0, 500 + e) >> 7) != 0 && cycle - start < 60)
+        step();
+      if (sb.pending_in_line(line_addr(0, 500 + e) >> 7) != 0)
+        fail($sformatf("full line in entry %0d not flushed without age or high water", e));
+      if (sb.lines_seen != lines + 1)
+        fail($sformatf("%0d lines left while entry %0d filled", sb.lines_seen - lines, e));
+      push_write(0, sector_addr(0, 600 + e, (e + 1) % 4), 32'h00ff_0000);
+      wait_ports();
+    end
+
+    phase("Drain of 64 entries of different ages, oldest first");
+    order_on = 1;
+    for (int visit = 0; visit < 64; visit++)
+      expect_line(line_addr(0, 600 + (37 * visit + 11) % 64));
+    flush_command();
+    wait_out();
+    order_on = 0;
+    if (order_tag.size() != 0)
+      fail($sformatf("%0d lines of the drain order never left", order_tag.size()));
+    order_tag.delete();
+    order_earliest.delete();
+    order_latest.delete();
+
+    // Every entry holds a line with one partial sector, which is a different
+    // sector in each pass, so no line may be offered.
+    phase("Three full sectors never make a full line, in every entry");
+    for (int pass = 0; pass < 4; pass++) begin
+      lines = sb.lines_seen;
+      for (int e = 0; e < 64; e++)
+        for (int k = 0; k < 4; k++)
+          push_write(0, sector_addr(0, 800 + 64 * pass + e, k),
+                     k == (e + pass) % 4 ? 32'hfffe_ffff : '1);
+      wait_ports();
+      step(40);
+      if (sb.lines_seen != lines)
+        fail($sformatf("%0d lines with a partial sector left in pass %0d", sb.lines_seen - lines,
+                       pass));
+      drain();
+    end
+    axi_write(REG_HIGH_WATER, 48);
   endtask
 
   // ------------------------------------------------------------------------
@@ -2036,6 +2353,28 @@ module wcb_tb;
         fail($sformatf("line %0d of 8 not flushed at the high-water mark", n));
     axi_write(REG_HIGH_WATER, 48);
     drain();
+
+    // An entry reaches age 4 no sooner than 48 cycles after its allocation,
+    // and flushes are served one at a time, oldest first.
+    phase("Age limit over every entry, oldest first");
+    axi_write(REG_HIGH_WATER, 127);
+    axi_write(REG_AGE_LIMIT, 4);
+    order_on = 1;
+    start = cycle;
+    for (int n = 0; n < 64; n++) begin
+      push_write(0, sector_addr(0, 700 + n, n % 4), 32'h1 << (n % 32));
+      expect_line(sector_addr(0, 700 + n, 0), start + n + 48, start + n + 80 + 16 * (n + 1));
+    end
+    wait_ports();
+    wait_out();
+    order_on = 0;
+    if (order_tag.size() != 0)
+      fail($sformatf("%0d aged lines never left", order_tag.size()));
+    order_tag.delete();
+    order_earliest.delete();
+    order_latest.delete();
+    axi_write(REG_AGE_LIMIT, 0);
+    axi_write(REG_HIGH_WATER, 48);
 
     phase("CREDIT_INIT is loaded at core reset");
     axi_write(REG_CREDIT_INIT, 4);
