@@ -69,6 +69,37 @@ proc layer_number {name} {
   global tech
   return [[$tech findLayer $name] getRoutingLevel]
 }
+# Segments and via landings of a routed net, as pairs of layer and box. A
+# segment runs between two points of one path on the path's layer, and a
+# via lands on both of its layers at its point.
+proc wire_shapes {wire} {
+  set shapes  {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last ""
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      set last ""
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        lassign [concat $last $point] x1 y1 x2 y2
+        lappend shapes [list [$decoder getLayer] [odb::Rect [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+                                                           [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]]
+      }
+      set last $point
+    } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+      set via [expr {$op == $::odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      if {$last ne ""} {
+        lassign $last x y
+        foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
+          lappend shapes [list $layer [odb::Rect $x $y $x $y]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
 proc overlaps {a b} {
   return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
                 [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
@@ -236,6 +267,9 @@ set middle_x   [expr {($die_left + $die_right) / 2.0}]
 proc expected_pin_side {name} {
   global level south_pins centre_pins south_reach centre_span core_left core_right middle_x block dbu clock_port
   if {$level eq "wcb_part"} {
+    if {$name eq $clock_port} {
+      return [list top [expr {$middle_x - 1.0}] [expr {$middle_x + 1.0}]]
+    }
     if {[string match $south_pins $name]} {
       return [list bottom [expr {$core_left + $south_reach}] [expr {$core_right - $south_reach}]]
     }
@@ -333,10 +367,11 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {[$shape getTechLayer] eq $band_layer_object} {
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layer box
+      if {$layer eq $band_layer_object} {
         foreach band $bands {
-          if {[overlaps [$shape getBox] $band]} {
+          if {[overlaps $box $band]} {
             incr intruding
           }
         }
@@ -376,8 +411,8 @@ set high_wires 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL" && ![$net isSpecial]} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > [layer_number $target($level,signal_top)]} {
+    foreach shape [wire_shapes $wire] {
+      if {[[lindex $shape 0] getRoutingLevel] > [layer_number $target($level,signal_top)]} {
         incr high_wires
       }
     }

@@ -24,4 +24,6 @@ foreach memory {fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64} {
 if {![info exists ::timing_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 5 [all_outputs]
+# Each output drives the top's wire into the north band and one clamp input,
+# taken as 80 um at 0.18 fF/um plus 0.6 fF.
+set_load 15 [all_outputs]

@@ -22,7 +22,9 @@ pins, the flush engine and line buffer in the north centre under the ``fb_``
 pins, and the lane logic between the columns.
 
 The column positions are listed below, as the lower edge of each macro.
-Gaps between macros are rounded up to whole rows.
+Gaps between macros are rounded up to whole rows, and each macro is then
+moved by less than a track so that its pins lie on the M4 tracks, where the
+router can reach them.
 
 .. list-table::
    :header-rows: 1
@@ -33,24 +35,24 @@ Gaps between macros are rounded up to whole rows.
      - Gap above (um)
    * - 1
      - data, first lane (fakeram7_64x256)
-     - 1.08
+     - 1.104
      - 8.0
    * - 2
      - check, first lane (fakeram7_64x21)
-     - 55.89
+     - 55.920
      - 4.0
    * - 3
      - check, second lane (fakeram7_64x21)
-     - 71.28
+     - 71.280
      - 8.0
    * - 4
      - data, second lane (fakeram7_64x256)
-     - 90.72
+     - 90.720
      - 10.0
    * - 5
      - mask pair (2 x fakeregfile_64x64), 8 um apart
-     - 147.69
-     - 30.59 to the core edge
+     - 147.696
+     - 30.58 to the core edge
 
 Each macro has a 2 um halo in which no rows are made. In front of each pin
 edge a strip 3 um wide is kept at 40 % density during global placement, so
@@ -59,7 +61,7 @@ next to the pins after the clock tree. The strip is released once the cells
 are legal. The 8 um channel between the register files of a pair is left
 without rows and serves the pins of the outer file.
 
-The pins are placed on M5 as follows.
+The pins are placed on M4 and M5 as follows.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +72,9 @@ The pins are placed on M5 as follows.
    * - ``xb_*``
      - south
      - between the macro columns, 36 um in from the core edges
+   * - ``clk``
+     - north
+     - on the M5 track nearest the middle
    * - ``fb_*``
      - north
      - 80 um in the middle
@@ -223,7 +228,9 @@ for a tap are removed.
 
 After the floorplan every plain flop (``DFFHQNx1`` to ``x3``) is replaced by
 the scan flop of the same drive and threshold (``SDFHx1`` to ``x3``), whose
-scan enable joins ``scan_en``. The first stages of synchronizers
+scan enable joins ``scan_en``. The clock gates that synthesis infers come with
+their test enable tied low, and it is joined to ``scan_en`` as well, so shift
+clocks every gated flop. The first stages of synchronizers
 (``*sync_first*``) stay plain, so they are on no chain and no chain ends on
 one. After a first global placement the chains are stitched by location. The
 die is cut into vertical strips with equal numbers of flops, one chain each,
@@ -233,12 +240,110 @@ partition has 8 chains, on ``scan_in[k]`` to ``scan_out[k]``, and the top has 4
 on bits 32 to 35. The scan flop has only an inverting output, so each flop
 inverts the shifted data.
 
-7. Flow stages
-==============
+7. Ports
+========
 
-Each stage reads the database of the stage before and writes its own database
-and a DEF of the same name under ``build/<level>/``. The stages are listed
-below.
+Every signal port of a level has one ``BUFx4_ASAP7_75t_L`` at its pin,
+inserted after timing-driven placement. The test mode, the scan enable and the
+clock are left out, because they are held by case analysis or carry the clock.
+A port then has the same capacitance and drive in every build, whatever logic
+stands behind it.
+
+The partition's outputs drive the top's wire from the north edge into the north
+band, where the output clamps are placed, and one clamp input. The load is
+taken as 80 um of M4 and M5 wire at 0.18 fF/um (the platform's figures are
+0.189 and 0.172 fF/um) and 0.6 fF for the clamp, so 15 fF is set on every
+output.
+
+A north-edge path runs from a partition flop to a top flop up to 350 um away
+in the north band. The top times the partition by its view, in which the
+clock-to-output at the pin is fixed. While the partition is placed and
+repaired, its outputs are therefore held to 150 ps from the mean clock
+arrival, with the setup uncertainty on top. The budget in the constraints
+stays at 333.4 ps, and the reports are made against it. The top then keeps
+about 450 ps of the cycle for the clamp and the wire.
+
+8. Threshold mix
+================
+
+At most 28 % of the cells may be SLVT. Timing repair may use SLVT freely, and
+after each repair the share is brought down as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Use
+   * - ``slvt_limit``
+     - 0.28
+     - share that is never exceeded, whatever the slack
+   * - ``slvt_aim``
+     - 0.26
+     - share down to which SLVT cells with slack go back to LVT
+   * - ``slvt_keep_slack``
+     - 25 ps
+     - least setup slack of a cell that goes back
+
+The SLVT cells are taken in order of setup slack, most first. A cell whose
+path fails once it is LVT is turned back. Once the share reaches the aim,
+SLVT is barred from the later repairs of the stage and from the next stages,
+so the clock tree and the hold buffers stay within the limit. The cells are
+counted as the floorplan check counts them, every cell but macros, taps, end
+caps and fill.
+
+9. Clock tree
+=============
+
+The partition's tree is rooted at its ``clk`` pin in the middle of the north
+edge, where the top places the partition's clock gate. The tree is built from
+LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``) under a ``BUFx16f`` root,
+with at most 24 registers in a leaf cluster of 40 um. Clock wires are
+estimated with the resistance of M5, on which the tree is routed. The
+platform's clock figure is about three times as high and doubles the
+insertion delay.
+
+The memories are kept off the tree while it is built, because the tree
+builder would put them on a macro tree of their own, clocked well before the
+registers. Each memory clock pin loads 25 fF. Afterwards each memory gets a
+``BUFx8`` at its clock pins, driven from the input of the nearest leaf buffer
+that drives registers and descends from the memory's former clock net. A
+memory is then clocked as its registers are and never lands behind a clock
+gate.
+
+In the top the ``clk_core`` pin is in the middle of the north edge. The core
+clock mux is placed under the pin, and each partition's clock gate just above
+that partition's ``clk`` pin. The top's FIFO register files are handled as the
+partition's memories, and the partitions are sinks whose insertion delay comes
+from their timing view.
+
+Once the tree is built, the constraints are read again, so that the port
+budgets count from the mean clock arrival at the registers. Setup is then
+repaired at the slow corner and hold at both corners, with the slow and fast
+libraries loaded together. The partition keeps 6 ps of hold slack, because
+hold inside a block reads a few picoseconds worse in flat timing than alone.
+
+10. Routing
+===========
+
+The partition routes signals on M2 to M6 and the top on M2 to M7. Global
+routing derates the track capacity of these layers by 20 % in the partition
+and 25 % in the top, so that detailed routing has room near the macro pins.
+The M6 bands are blockages and get no capacity. Overflow is counted against
+the derated capacity. After global routing, setup and hold are repaired on
+the global routes and the changed nets are routed again.
+
+Detailed routing starts only once a level's global route has no overflow and
+its setup slack is within about 30 ps. The final stage routes the level in
+detail on the same layers, adds fill and decoupling cells of all three
+thresholds, and times the extracted wires at both corners.
+
+11. Flow stages
+===============
+
+Each stage reads the database of the stage before and writes its own
+database, a DEF, a netlist and a report of the same name under
+``build/<level>/``. The stages are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -252,19 +357,33 @@ below.
    * - place
      - global placement, chain stitching, timing-driven placement, design and
        timing repair, legalization
-     - ``place.odb``, ``place.def``, ``place.rpt``, ``place.png``
+     - ``place.odb``, ``place.def``, ``place.v``, ``place.rpt``, ``place.png``
+   * - cts
+     - clock tree, memories on the register tree, constraints read again,
+       setup and hold repair at both corners
+     - ``cts.odb``, ``cts.def``, ``cts.v``, ``cts.rpt``, ``cts.png``
+   * - route
+     - global routing, repair on the global routes, overflow
+     - ``route.odb``, ``route.def``, ``route.v``, ``route.rpt``, ``route.png``
+   * - final
+     - detailed routing, fill, extracted timing
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.rpt``, ``final.png``
    * - abstract (partition)
-     - LEF of the placed partition and a timing view per corner, each corner
-       in a session of its own and without input drivers
+     - LEF of the partition and a timing view per corner from the clock tree
+       stage, each corner in a session of its own and without input drivers
      - ``wcb_part.lef``, ``wcb_part_<corner>.lib``
 
 Placement is timed at the slow corner with the functional constraints, which
 carry the 5 % derates, 10 % on the SRAM views and 20 ps of setup uncertainty.
+The later stages load the fast corner as well. Each report begins with the
+worst setup slack (``worst slack max``) and, behind the tree, the worst hold
+slack (``worst slack min``), followed by the latest output arrival and the
+SLVT share.
 The settings of each level are grouped by stage in its own settings file, and
 the band and kit settings that both levels share are kept together.
 
-8. Floorplan check
-==================
+12. Floorplan check
+===================
 
 The floorplan check reads a placed database and the settings of its level and
 fails on any of the targets below.
@@ -291,9 +410,13 @@ fails on any of the targets below.
    * - routing layers
      - signals up to M6 in a partition and M7 at the top, supply pins on M7 and
        M9
+   * - threshold mix
+     - at most 28 % of the cells SLVT
    * - scan chains
      - every scan flop on one of the chains, lengths within one flop, no chain
        ending on a synchronizer's first stage
 
 The case ``tests/cases/floorplan_flipped_macro.tcl`` turns a west data macro
-so that its pins face the die edge, and the check must fail on it.
+so that its pins face the die edge, and the case
+``tests/cases/floorplan_slvt_excess.tcl`` turns cells to SLVT until 30 % of
+them are. The check must fail on each.

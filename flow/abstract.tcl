@@ -14,8 +14,18 @@ if {[info exists ::env(ABSTRACT_STAGE)]} {
 }
 read_db $out_dir/$source_stage.odb
 set ::timing_views 1
+
+# Behind the tree the clock is propagated and the budgets count from its
+# mean arrival, so every arc of the view carries the insertion delay.
+if {$source_stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_file
 source $platform/setRC.tcl
+if {$source_stage ne "place"} {
+  set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 estimate_parasitics -placement
 
 write_timing_model -corner $::env(CORNER) -library_name ${design}_$::env(CORNER) \

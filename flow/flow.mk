@@ -2,10 +2,24 @@
 # flow.mk : synthesis and layout stages of both levels
 # ============================================================================
 
-LAYOUT_SCRIPTS := $(sort $(wildcard flow/*.tcl))
 PART           := $(BUILD)/wcb_part
 TOP            := $(BUILD)/wcb_top
 PICTURE         = LEVEL=$(1) STAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl
+
+# Every stage reads the settings of both levels, and each stage its own
+# scripts besides.
+LAYOUT_SETTINGS   := flow/load.tcl flow/slice.tcl flow/wcb_part.tcl flow/wcb_top.tcl tools/layout_hook.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/bands.tcl flow/scan_swap.tcl \
+                     $(wildcard flow/macros_*.tcl flow/grid_*.tcl flow/pins_*.tcl)
+REPORT_SCRIPTS    := flow/report.tcl flow/slvt_limit.tcl flow/output_aim.tcl
+
+# The partition's timing views are written from this stage.
+ABSTRACT_STAGE ?= cts
+
+# Stage databases are kept although make reaches most of them only through
+# pattern rules, which would otherwise delete them as intermediate files.
+.PRECIOUS: $(foreach stage,floorplan place cts route final,$(BUILD)/%/$(stage).odb) \
+           $(PART)/wcb_part_%.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -21,15 +35,39 @@ $(TOP)/synth.v: $(call stamps,$(RTL_FILES) tools/synth.tcl $(wildcard constraint
 # ----------------------------------------------------------------------------
 # Floorplan and placement
 # ----------------------------------------------------------------------------
-# Each stage writes LEVEL/STAGE.odb and a DEF of the same name.
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $(call stamps,$(LAYOUT_SCRIPTS))
+# Each stage writes LEVEL/STAGE.odb with a DEF, a netlist and a report of
+# the same name.
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $(call stamps,$(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS))
 	LEVEL=$* $(PNR) flow/floorplan.tcl
 
-$(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb
+$(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb \
+                      $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl \
+                        $(wildcard flow/clocks_*.tcl))
 	LEVEL=$* $(PNR) flow/place.tcl
 
-$(BUILD)/%/place.png: $(BUILD)/%/place.odb
+$(BUILD)/%/cts.odb: $(BUILD)/%/place.odb \
+                    $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/cts.tcl)
+	LEVEL=$* $(PNR) flow/cts.tcl
+
+$(BUILD)/%/route.odb: $(BUILD)/%/cts.odb \
+                      $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/route.tcl)
+	LEVEL=$* $(PNR) flow/route.tcl
+
+$(BUILD)/%/final.odb: $(BUILD)/%/route.odb \
+                      $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/final.tcl)
+	LEVEL=$* $(PNR) flow/final.tcl
+
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb $(call stamps,flow/image.tcl)
 	$(call PICTURE,$*,place)
+
+$(BUILD)/%/cts.png: $(BUILD)/%/cts.odb $(call stamps,flow/image.tcl)
+	$(call PICTURE,$*,cts)
+
+$(BUILD)/%/route.png: $(BUILD)/%/route.odb $(call stamps,flow/image.tcl)
+	$(call PICTURE,$*,route)
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb $(call stamps,flow/image.tcl)
+	$(call PICTURE,$*,final)
 
 # The top is floorplanned around the partition's abstract.
 $(TOP)/floorplan.odb: $(PART)/wcb_part.lef $(PART)/wcb_part_slow.lib $(PART)/wcb_part_typ.lib \
@@ -39,8 +77,8 @@ $(TOP)/floorplan.odb: $(PART)/wcb_part.lef $(PART)/wcb_part_slow.lib $(PART)/wcb
 # Partition abstract
 # ----------------------------------------------------------------------------
 # One session a corner; the slow session also writes the LEF.
-$(PART)/wcb_part_%.lib: $(PART)/place.odb
-	LEVEL=wcb_part CORNER=$* $(PNR) flow/abstract.tcl
+$(PART)/wcb_part_%.lib: $(PART)/$(ABSTRACT_STAGE).odb $(call stamps,flow/abstract.tcl)
+	LEVEL=wcb_part CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/abstract.tcl
 
 $(PART)/wcb_part.lef: $(PART)/wcb_part_slow.lib
 
@@ -50,10 +88,19 @@ synth: $(PART)/synth.v $(TOP)/synth.v
 
 place: $(PART)/place.png $(TOP)/place.png
 
+cts: $(PART)/cts.png $(TOP)/cts.png
+
+route: $(PART)/route.png $(TOP)/route.png
+
+# Detailed routing starts once a level's global route has no overflow and
+# its setup slack is within about 30 ps, which so far only the partition has.
+final: $(PART)/final.png
+
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-# The flipped-macro case must fail, so the check is seen to catch it.
+# The flipped-macro and SLVT cases must fail, so the check is seen to catch
+# them.
 floorplan-check: $(PART)/place.odb $(TOP)/place.odb
 	LEVEL=wcb_part LAYOUT=$(PART)/place.odb $(PNR) checks/floorplan_check.tcl
 	LEVEL=wcb_top LAYOUT=$(TOP)/place.odb $(PNR) checks/floorplan_check.tcl
@@ -61,5 +108,7 @@ floorplan-check: $(PART)/place.odb $(TOP)/place.odb
 floorplan-check-case: $(PART)/place.odb
 	! LEVEL=wcb_part LAYOUT=$(PART)/place.odb EDIT=tests/cases/floorplan_flipped_macro.tcl \
 	  $(PNR) checks/floorplan_check.tcl
+	! LEVEL=wcb_part LAYOUT=$(PART)/place.odb EDIT=tests/cases/floorplan_slvt_excess.tcl \
+	  $(PNR) checks/floorplan_check.tcl
 
-.PHONY: abstract floorplan-check floorplan-check-case
+.PHONY: abstract cts route final floorplan-check floorplan-check-case

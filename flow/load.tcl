@@ -9,7 +9,16 @@ set out_dir  build/$level
 file mkdir $out_dir
 source flow/$level.tcl
 
-set_thread_count $thread_count
+# The thread count comes from the command line that make builds.
+
+# Tool options outside OpenROAD's commands come from a hook file, which may
+# read the stage name. An unset or empty LAYOUT_HOOK leaves them out.
+proc source_layout_hook {stage} {
+  set ::stage $stage
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    uplevel #0 [list source $::env(LAYOUT_HOOK)]
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Technology and cells
@@ -52,4 +61,25 @@ foreach corner $corners {
   foreach block $block_masters {
     read_liberty -corner $corner build/$block/${block}_$corner.lib
   }
+}
+
+# ---------------------------------------------------------------------------
+# Threshold mix
+# ---------------------------------------------------------------------------
+# Logic cells and the names of the SLVT ones, counted as the floorplan check
+# counts them: every cell but macros, taps, end caps and fill.
+proc slvt_census {} {
+  set logic 0
+  set slvt  {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}} {
+      continue
+    }
+    incr logic
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      lappend slvt [$inst getName]
+    }
+  }
+  return [list $logic $slvt]
 }

@@ -37,6 +37,8 @@ foreach kind {data_macros check_macros mask_macros} {
 # Placement with halo and pin channel
 # ---------------------------------------------------------------------------
 # West macros are mirrored (MY) so that their pin edge faces the centre.
+# Each macro is snapped so that its pins lie on the routing tracks, because
+# the router finds no access to pins between tracks.
 # In front of each pin edge a partial blockage keeps room for the hold
 # buffers that the clock tree stage adds.
 set dbu        [$block getDbUnitsPerMicron]
@@ -53,12 +55,12 @@ proc place_column_macro {name side y channel} {
   set height [expr {[$master getHeight] / double($dbu)}]
   if {[lindex $side 0] eq "west"} {
     set x [expr {$core_left + [lindex $side 1]}]
-    place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation MY
     set pin_edge [expr {$x + $width + $macro_halo}]
     set channel_box [list $pin_edge $y [expr {$pin_edge + $pin_channel_width}] [expr {$y + $height}]]
   } else {
     set x [expr {$core_right - [lindex $side 1] - $width}]
-    place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+    place_macro -macro_name $name -location [list $x $y] -orientation R0
     set pin_edge [expr {$x - $macro_halo}]
     set channel_box [list [expr {$pin_edge - $pin_channel_width}] $y $pin_edge [expr {$y + $height}]]
   }

@@ -14,8 +14,9 @@ set core_top    [expr {[$core yMax] / double($dbu)}]
 # ---------------------------------------------------------------------------
 # Partition row
 # ---------------------------------------------------------------------------
-# West to east over the south strip. The bands of every partition line up
-# with the top's, which are continued from the row's origin.
+# West to east over the south strip. Each partition is snapped so that its
+# pins lie on the top's routing tracks. The bands of every partition line up
+# with the top's, which are continued from the row's placed origin.
 set part_width  [expr {$part_sites * $site_width}]
 set part_height [expr {$part_rows * $row_height}]
 set part_y      [expr {$core_bottom + $south_rows * $row_height}]
@@ -25,12 +26,13 @@ foreach name $partitions {
   if {$inst eq "NULL"} {
     error "floorplan: partition $name is missing"
   }
-  place_macro -macro_name $name -location [list $part_x $part_y] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $part_x $part_y] -orientation R0
   $inst setPlacementStatus FIRM
   set part_x [expr {$part_x + $part_width + $channel_sites * $site_width}]
 }
-set band_base $part_y
-set band_top  [expr {$part_y + $part_height}]
+set first_part [[$block findInst [lindex $partitions 0]] getBBox]
+set band_base  [expr {[$first_part yMin] / double($dbu)}]
+set band_top   [expr {[$first_part yMax] / double($dbu)}]
 
 # ---------------------------------------------------------------------------
 # FIFO row
@@ -58,7 +60,7 @@ set fifo_y      [expr {$band_bottom + $fifo_rows * $row_height}]
 foreach name $fifo_macros index [lsearch -all $fifo_macros *] {
   set west [expr {$index < $half}]
   set x    [expr {round($fifo_x * 1000) / 1000.0}]
-  place_macro -macro_name $name -location [list $x $fifo_y] -orientation [expr {$west ? "MY" : "R0"}] -exact
+  place_macro -macro_name $name -location [list $x $fifo_y] -orientation [expr {$west ? "MY" : "R0"}]
   [$block findInst $name] setPlacementStatus FIRM
   set gap [expr {$index == $half - 1 ? $fifo_middle_gap : $fifo_gap}]
   set fifo_x [expr {$fifo_x + $fifo_width + $gap}]

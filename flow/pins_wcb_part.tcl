@@ -2,8 +2,8 @@
 # pins_wcb_part.tcl : partition pin sides
 # ============================================================================
 
-# Crossbar pins on the south edge between the macro columns, flush beats at
-# the north centre, every other pin on the north edge.
+# Crossbar pins on the south edge between the macro columns, the clock and
+# the flush beats at the north centre, every other pin on the north edge.
 set core_middle [expr {($core_left + $core_right) / 2.0}]
 set south_low   [expr {$core_left + $south_reach}]
 set south_high  [expr {$core_right - $south_reach}]
@@ -18,6 +18,9 @@ foreach port [$block getBTerms] {
     continue
   }
   set name [$port getName]
+  if {$name eq $clock_port} {
+    continue
+  }
   if {[string match $south_pins $name]} {
     lappend south_names $name
   } elseif {[string match $centre_pins $name]} {
@@ -26,6 +29,13 @@ foreach port [$block getBTerms] {
     lappend north_names $name
   }
 }
+# The clock pin sits on the M5 track nearest the middle, where the top's
+# partition clock gate is placed.
+set track_pitch 0.048
+set track_x     [expr {0.012 + $track_pitch * round(($core_middle - 0.012) / $track_pitch)}]
+place_pin -pin_name $clock_port -layer M5 -location [list $track_x [expr {[$die yMax] / double($dbu)}]] \
+  -pin_size {0.024 0.2} -force_to_die_boundary
+
 set_io_pin_constraint -pin_names $south_names  -region bottom:$south_low-$south_high
 set_io_pin_constraint -pin_names $centre_names -region top:$north_low-$north_high
 set_io_pin_constraint -pin_names $north_names  -region top:*

@@ -11,13 +11,9 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
+source_layout_hook place
 
-# Options that only the layout tool has come from a hook file outside the
-# flow, which may read the stage name.
-set stage place
-if {[info exists ::env(LAYOUT_HOOK)]} {
-  source $::env(LAYOUT_HOOK)
-}
+source flow/output_aim.tcl
 
 # ---------------------------------------------------------------------------
 # First placement and scan chains
@@ -30,6 +26,20 @@ source flow/scan_stitch.tcl
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -skip_initial_place \
   -timing_driven_net_weight_max $net_weight_max -timing_driven_nets_percentage $net_weight_share
+
+# Clock cells that the level places by its own rules
+if {[file exists flow/clocks_$level.tcl]} {
+  source flow/clocks_$level.tcl
+}
+
+# ---------------------------------------------------------------------------
+# Port buffers and repair
+# ---------------------------------------------------------------------------
+# One strong buffer stands at each port, so that the partition's pins see
+# the same driver and load whatever the logic behind them.
+buffer_ports -inputs  -buffer_cell $port_buffer
+buffer_ports -outputs -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -47,19 +57,23 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# ---------------------------------------------------------------------------
+# SLVT share
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+source flow/slvt_limit.tcl
+detailed_placement
 check_placement
 
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
+read_sdc $sdc_file
 estimate_parasitics -placement
 set report $out_dir/place.rpt
-report_worst_slack -max -digits 1 > $report
-report_tns -max -digits 1 >> $report
-report_design_area >> $report
-report_checks -path_delay max -group_path_count $report_paths -format full_clock_expanded \
-  -fields {fanout cap slew} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+source flow/report.tcl
 
-write_db  $out_dir/place.odb
-write_def $out_dir/place.def
+write_db      $out_dir/place.odb
+write_def     $out_dir/place.def
+write_verilog $out_dir/place.v

@@ -54,7 +54,54 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# ---------------------------------------------------------------------------
+# Clock gate test enables
+# ---------------------------------------------------------------------------
+# Synthesis ties the test enable of the clock gates that it infers low. Each
+# is joined to the scan enable so that shift clocks every gated flop, and a
+# tie cell goes once nothing else reads it.
+set joined 0
+set ties   {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL" || $net eq $se_net} {
+    continue
+  }
+  set tied 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match TIELO* [[[$pin getInst] getMaster] getName]]} {
+      set tied 1
+      if {[lsearch -exact $ties [$pin getInst]] < 0} {
+        lappend ties [$pin getInst]
+      }
+    }
+  }
+  if {$tied} {
+    $test_pin disconnect
+    $test_pin connect $se_net
+    incr joined
+  }
+}
+set removed 0
+foreach tie $ties {
+  foreach pin [$tie getITerms] {
+    if {[$pin isOutputSignal]} {
+      set net [$pin getNet]
+    }
+  }
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+
 puts "scan: $swapped flops swapped, $excluded excluded by name"
+puts "scan: $joined clock gate test enables joined to $scan_enable, $removed tie cells removed"
 if {[llength $no_twin] > 0} {
   puts "scan: [llength $no_twin] flops have no scan twin, first [lindex $no_twin 0]"
 }

@@ -41,6 +41,7 @@ set pin_layers_vertical   {M5}
 set south_pins    xb_*
 set south_reach   36.0
 set centre_pins   fb_*
+set clock_port    clk
 set centre_span   80.0
 set pin_corner    2.0
 
@@ -77,7 +78,26 @@ set scan_exclude  {*sync_first*}
 # Placement
 # ---------------------------------------------------------------------------
 set place_density 0.70
+# Clock-to-output aim of every output (ps), under the top's wire load
+set output_aim    150
 set setup_margin  20
 set net_weight_max   10
 set net_weight_share 20
 set report_paths  10
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 40
+set hold_margin            6
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+set route_layers       M2-M6
+set route_adjustment   0.20
+set route_iterations   100
+set route_setup_margin 5

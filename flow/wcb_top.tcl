@@ -88,3 +88,24 @@ set setup_margin  20
 set net_weight_max   10
 set net_weight_share 20
 set report_paths  10
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# Clock cells placed at the root and at each partition's clock pin
+set clock_root_cells       u_clk_ctrl.u_core_mux.*
+set part_gate_cells        u_clk_ctrl.g_part*%d*.u_gate.*
+set part_clock_pin         clk
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size     24
+set clock_cluster_diameter 60
+set hold_margin            0
+
+# ---------------------------------------------------------------------------
+# Global routing
+# ---------------------------------------------------------------------------
+set route_layers       M2-M7
+set route_adjustment   0.25
+set route_iterations   100
+set route_setup_margin 5
