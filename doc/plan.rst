@@ -580,9 +580,10 @@ wcb_top    M1 to M7, none in the M6 bands     VDD and VSS, with VDD_WCB and VSS 
 =========  =================================  ==========================================
 
 A third of the M6 tracks is kept free for the slice's crossbar return buses,
-which run east to west over the block. The partition height is cut into nine
-equal slices, and slices 1, 4 and 7 (counted from 0 at the south edge) are the
-bands, each about 20.8 um high. The bands hold no partition metal on M6,
+which run east to west over the block. The bands are 6.4 um high and repeat
+every 19.2 um, so one band in each period covers a third of the height and of
+the M6 tracks. Narrow bands spread the reserved tracks over the height, which
+leaves no tall stretch of a partition without M6. The bands hold no partition metal on M6,
 signal or supply, and they sit at the same heights in every partition. The top
 keeps the same heights free of its own M6 across the whole die width. Power
 reaches the rows inside a band through M5 straps fed outside it.
