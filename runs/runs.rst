@@ -1,0 +1,143 @@
+=========
+Run table
+=========
+
+Every run that decided something is listed below, newest last. Slacks are at
+the slow corner (SS, 0.63 V, 100 C) in ps, with 5% derates, 10% on the
+typical-only macros and 20 ps setup uncertainty. Figures that rest on the
+macros' typical-only timing views are estimates. Area is the standard-cell
+area in um2 without macros unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 01
+     - wcb_part
+     - synthesis, LANES = 4
+     - -167 (estimate)
+     -
+     -
+     -
+     -
+     - 17,620 (with macros), 67,144 cells
+     - record 01
+   * - 02
+     - wcb_part
+     - synthesis, LANES = 2
+     - -139 (estimate)
+     -
+     -
+     -
+     -
+     - 14,706 (with macros), 48,841 cells
+     - record 01
+   * - 03
+     - wcb_top
+     - synthesis
+     - +2 (estimate)
+     -
+     -
+     -
+     -
+     - 4,977 cells
+     - record 01
+   * - 04
+     - wcb_part
+     - placement
+     - -73.4
+     - -9,317
+     - not timed
+     - not routed
+     - not routed
+     - 20,197 (57.8%)
+     - record 04
+   * - 05
+     - wcb_top
+     - placement
+     - -407.0
+     - -104,417
+     - not timed
+     - not routed
+     - not routed
+     - 146,280 (75%, partitions as macros)
+     - record 04
+   * - 06
+     - wcb_part
+     - placement, after the RTL timing fixes
+     - +28.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 20,024 (57%)
+     - record 06
+   * - 07
+     - wcb_part
+     - clock tree
+     - -13.8
+     - -73.7
+     - +1.0
+     - not routed
+     - not routed
+     - 20,786 (59%)
+     - record 06
+   * - 08
+     - wcb_part
+     - global route
+     - -24.2
+     - -300.7
+     - +3.1
+     - 22 edges over derated capacity, 0 over tracks
+     - not routed
+     - 20,965 (60%)
+     - record 06
+   * - 09
+     - wcb_part
+     - detailed route, extracted
+     - +17.7
+     - 0
+     - -19.6 (TNS -1,271)
+     - 0
+     - 0
+     - 20,965 (60%)
+     - record 06
+   * - 10
+     - wcb_top
+     - placement
+     - -32.6
+     - -130
+     - not timed
+     - not routed
+     - not routed
+     - 75%, partitions as macros
+     - record 06
+   * - 11
+     - wcb_top
+     - clock tree
+     - -218.1
+     - -3,273
+     - +0.1
+     - not routed
+     - not routed
+     - 75%
+     - record 06
+   * - 12
+     - wcb_top
+     - global route
+     - -465.7
+     - -111,354
+     - -37.6
+     - 5,587 congested gcells
+     - not routed
+     - 76%
+     - record 06
