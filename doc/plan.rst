@@ -261,12 +261,16 @@ the beats of each line from its own send, and the FIFO write, the credits and
 the reservations run from that count. Assertions check that the partition's
 ``fb_valid`` and ``fb_last`` match the count.
 
-The settings, the isolation controls, the partition reset, ``fg_hold`` and
-the MBIST start leave the west column through one register per partition,
+The settings, the isolation controls, the partition reset, ``fg_hold``, the
+power controller's drain and the MBIST start leave the west column through one
+register per partition,
 because a single cycle cannot span the 700 um from the west column to
 u_part3 with logic on both ends. These controls are static or change only
 through the power controller's sequence, whose cycle counts allow for the
-extra stage.
+extra stage. ``fg_grant``, ``fg_send`` and ``fg_drain`` are on the flush
+latency chain and get no stage. Each partition has its own copy of the
+flip-flop that drives them, so that each copy can stand next to its
+partition's pins.
 
 4.2 FIFO and upward port
 ------------------------
@@ -351,7 +355,15 @@ off-requested state, because partitions in reset hold nothing to drain. Since
 the chip holds pm_sleep_req high until pm_rail_good has fallen once pm_off_req
 has risen, a core reset during a switch-off returns to OFF_REQ and never
 forgets the pending off. Partition idle is read only while the partitions are
-not isolated, because the clamps hold st_idle low otherwise.
+not isolated, because the clamps hold st_idle low otherwise. Counting the
+cycle in which DRAIN or MBIST is entered as cycle 0, st_idle is trusted from
+cycle 6. fg_hold passes one register on its way to the partitions and st_idle
+two on its way back, and fg_hold can have been low in the cycle before entry
+(a sleep request served as WAKE ends, a drain withdrawn and requested again,
+or CTRL.ENABLE set just before). A write can then be accepted in cycle 1. It
+holds st_idle low at the pin from cycle 3, which the controller sees in cycle
+5, so one cycle is spare. A st_idle from before the hold is seen in cycle 2
+at the latest.
 
 4.5 Clamps and test-mode forcing
 --------------------------------

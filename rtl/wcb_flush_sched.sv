@@ -15,9 +15,9 @@ module wcb_flush_sched
   input  logic [3:0]         fb_valid,
   input  logic [3:0]         fb_last,
 
-  // Drain sources
+  // Drain sources, the power term already staged per partition
   input  logic               cmd_flush,
-  input  logic               pwr_drain,
+  input  logic [3:0]         power_drain,
 
   // FIFO beats held in the register files
   input  logic [6:0]         fifo_count,
@@ -25,7 +25,8 @@ module wcb_flush_sched
   // Partition commands
   output logic [3:0]         fg_grant,
   output logic [3:0]         fg_send,
-  output logic               fg_drain,
+  output logic [3:0]         fg_drain,
+  output logic               flush_active,
 
   // Beat expected on fb_* in this cycle, and its partition
   output logic               beat_valid,
@@ -36,20 +37,22 @@ module wcb_flush_sched
   localparam logic [7:0] GRANT_LIMIT = 8'(FIFO_DEPTH - 4);
 
   // Partition inputs feed only the grant and send flops and the arrival
-  // registers below. Every count is kept from fg_grant and fg_send, which are
+  // registers below. Every count is kept from grant_q and send_q, which are
   // flops, so it lags the decision by a cycle and the decision adds back what
   // the lag leaves out.
+  logic [3:0] grant_q;
+  logic [3:0] send_q;
   logic       granting;
   logic       sending;
   logic [1:0] grant_part;
 
-  assign granting = |fg_grant;
-  assign sending  = |fg_send;
+  assign granting = |grant_q;
+  assign sending  = |send_q;
 
   always_comb begin
     grant_part = 2'd0;
     for (int p = 0; p < 4; p++) begin
-      if (fg_grant[p]) begin
+      if (grant_q[p]) begin
         grant_part = 2'(p);
       end
     end
@@ -75,7 +78,7 @@ module wcb_flush_sched
       beats_left  <= 3'd0;
       line_nbeats <= 3'd0;
     end else if (sending) begin
-      beat_source <= fg_send;
+      beat_source <= send_q;
       beats_left  <= send_nbeats;
       line_nbeats <= send_nbeats;
     end else if (beat_valid) begin
@@ -118,7 +121,7 @@ module wcb_flush_sched
   logic [3:0]      winner_onehot;
 
   assign order_base = granting ? grant_part : last_grant;
-  assign open       = ~granted & ~fg_grant & {4{space_ok}};
+  assign open       = ~granted & ~grant_q & {4{space_ok}};
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -139,12 +142,12 @@ module wcb_flush_sched
   // A grant is outstanding until its line's last beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fg_grant   <= 4'b0000;
+      grant_q    <= 4'b0000;
       granted    <= 4'b0000;
       last_grant <= 2'd3;
     end else begin
-      fg_grant   <= winner_onehot;
-      granted    <= (granted | fg_grant) & ~(beat_source & {4{beat_last}});
+      grant_q    <= winner_onehot;
+      granted    <= (granted | grant_q) & ~(beat_source & {4{beat_last}});
       last_grant <= order_base;
     end
   end
@@ -176,7 +179,7 @@ module wcb_flush_sched
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fg_send     <= 4'b0000;
+      send_q      <= 4'b0000;
       send_nbeats <= 3'd0;
       queue       <= '{default: 2'd0};
       queue_head  <= 2'd0;
@@ -184,7 +187,7 @@ module wcb_flush_sched
       queue_count <= 3'd0;
       busy_count  <= 2'd0;
     end else begin
-      fg_send <= send_now;
+      send_q <= send_now;
       if (|send_open) begin
         send_nbeats <= fq_nbeats[3*next_part +: 3];
       end
@@ -203,11 +206,8 @@ module wcb_flush_sched
   // Drain
   // ==========================================================================
   // Occupancies are registered where they arrive, so the flag clears one cycle
-  // after every partition has reported none. The power controller's drain is
-  // registered on the way from the west column.
+  // after every partition has reported none.
   logic [3:0] occupancy_zero;
-  logic       flush_drain;
-  logic       power_drain;
   logic       all_empty;
 
   always_ff @(posedge clk) begin
@@ -220,15 +220,42 @@ module wcb_flush_sched
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      flush_drain <= 1'b0;
-      power_drain <= 1'b0;
+      flush_active <= 1'b0;
     end else begin
-      flush_drain <= cmd_flush | (flush_drain & ~all_empty);
-      power_drain <= pwr_drain;
+      flush_active <= cmd_flush | (flush_active & ~all_empty);
     end
   end
 
-  assign fg_drain = flush_drain | power_drain;
+  // ==========================================================================
+  // Partition command flops
+  // ==========================================================================
+  // fg_grant, fg_send and the flush flag are on the flush latency chain and
+  // cannot take a stage. Each partition gets its own copy of these flops with
+  // no load but its pins, so the copy can sit next to that partition's north
+  // edge. The keep attribute stops synthesis from merging the copies back.
+  (* keep *) logic [3:0] grant_pin;
+  (* keep *) logic [3:0] send_pin;
+  (* keep *) logic [3:0] flush_pin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_pin <= 4'b0000;
+      send_pin  <= 4'b0000;
+      flush_pin <= 4'b0000;
+    end else begin
+      grant_pin <= winner_onehot;
+      send_pin  <= send_now;
+      for (int p = 0; p < 4; p++) begin
+        flush_pin[p] <= cmd_flush | (flush_pin[p] & ~all_empty);
+      end
+    end
+  end
+
+  // The power term arrives from its own per-partition register, so the OR is
+  // the only gate between the flops and the pin.
+  assign fg_grant = grant_pin;
+  assign fg_send  = send_pin;
+  assign fg_drain = flush_pin | power_drain;
 
   // ==========================================================================
   // Checks
@@ -240,6 +267,8 @@ module wcb_flush_sched
   assert property (@(posedge clk) disable iff (!rst_n) (fb_valid & fb_last) == (beat_source & {4{beat_last}}));
   assert property (@(posedge clk) disable iff (!rst_n) reserved <= 5'd16);
   assert property (@(posedge clk) disable iff (!rst_n) {1'b0, fifo_count} + {3'b000, reserved} <= 8'(FIFO_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(fg_grant) && $onehot0(fg_send));
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant_q) && $onehot0(send_q));
+  assert property (@(posedge clk) disable iff (!rst_n) grant_pin == grant_q && send_pin == send_q);
+  assert property (@(posedge clk) disable iff (!rst_n) flush_pin == {4{flush_active}});
 
 endmodule

@@ -35,7 +35,11 @@ module wcb_mbist_ctrl
   output logic              fail,
   output logic              busy,
   output logic [3:0]        part_fail_seen,
-  output logic              fifo_fail
+  output logic              fifo_fail,
+
+  // Result pins
+  output logic              mbist_done,
+  output logic              mbist_fail
 );
 
   // March C- elements:
@@ -205,40 +209,59 @@ module wcb_mbist_ctrl
 
   assign mismatch = |bank_mismatch;
 
+  // The result pins have half a period outside the block, so they come from
+  // their own flops with the ports as their only loads.
+  (* keep *) logic done_pin;
+  (* keep *) logic fail_pin;
+
   // The partitions finish long after the 640-cycle top March, so their done
   // bits from any earlier run have dropped before WAIT reads them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      compare     <= 1'b0;
-      bank_compare <= 1'b0;
-      expect_bit  <= 1'b0;
-      fifo_fail   <= 1'b0;
+      compare        <= 1'b0;
+      bank_compare   <= 1'b0;
+      expect_bit     <= 1'b0;
+      fifo_fail      <= 1'b0;
       part_fail_seen <= 4'b0000;
-      done        <= 1'b0;
-      fail        <= 1'b0;
-      finish      <= 1'b0;
+      done           <= 1'b0;
+      fail           <= 1'b0;
+      done_pin       <= 1'b0;
+      fail_pin       <= 1'b0;
+      finish         <= 1'b0;
     end else begin
       compare      <= bist_ren;
       bank_compare <= compare;
       expect_bit   <= read_bit;
-      finish     <= 1'b0;
+      finish       <= 1'b0;
       if (accept) begin
-        fifo_fail   <= 1'b0;
+        fifo_fail      <= 1'b0;
         part_fail_seen <= 4'b0000;
-        done        <= 1'b0;
-        fail        <= 1'b0;
+        done           <= 1'b0;
+        fail           <= 1'b0;
+        done_pin       <= 1'b0;
+        fail_pin       <= 1'b0;
       end else begin
         if (bank_compare && mismatch) begin
           fifo_fail <= 1'b1;
         end
         if (mode == WAIT && (&done_seen)) begin
           part_fail_seen <= fail_seen;
-          done        <= 1'b1;
-          fail        <= fifo_fail | (|fail_seen);
-          finish      <= 1'b1;
+          done           <= 1'b1;
+          fail           <= fifo_fail | (|fail_seen);
+          done_pin       <= 1'b1;
+          fail_pin       <= fifo_fail | (|fail_seen);
+          finish         <= 1'b1;
         end
       end
     end
   end
+
+  assign mbist_done = done_pin;
+  assign mbist_fail = fail_pin;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  assert property (@(posedge clk) disable iff (!rst_n) done_pin == done && fail_pin == fail);
 
 endmodule

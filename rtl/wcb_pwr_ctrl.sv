@@ -29,6 +29,7 @@ module wcb_pwr_ctrl
   output logic       part_clk_en,
   output logic       hold,
   output logic       drain,
+  output logic       awake,
   output logic [2:0] state
 );
 
@@ -43,11 +44,12 @@ module wcb_pwr_ctrl
   localparam logic [4:0] OFF_CLOCK       = 5'd4;
   localparam logic [4:0] OFF_REQUEST     = 5'd5;
 
-  // Idle is trusted from this step of a drain. fg_hold takes one register
-  // stage to the partitions and st_idle two on the way back, and an idle
-  // reported from before the hold reached a partition must have left the
-  // pipeline, so the two-step wait of an unstaged loop grows by three.
-  localparam logic [4:0] IDLE_SETTLED = 5'd5;
+  // Idle is trusted from this step of a drain. Hold may have dropped for one
+  // cycle before step 0 (a sleep request served straight after WAKE or after
+  // a withdrawn drain, or CTRL.ENABLE set just before), so a write can still
+  // be accepted in step 1. It holds st_idle low at the pin from step 3, which
+  // the two return stages deliver at step 5. Step 6 leaves one cycle spare.
+  localparam logic [4:0] IDLE_SETTLED = 5'd6;
 
   // MBIST phases
   localparam logic [1:0] BIST_DRAIN = 2'd0;
@@ -102,22 +104,29 @@ module wcb_pwr_ctrl
   logic       settled;
   logic       idle_settled;
 
+  // pm_off_req and pm_awake have half a period outside the block, so each
+  // comes from its own flop with the port as its only load.
+  (* keep *) logic off_req_pin;
+  (* keep *) logic awake_pin;
+
   assign settled      = step >= 5'd2;
   assign idle_settled = step >= IDLE_SETTLED;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= PWR_OFF;
-      step       <= 5'd0;
-      bist_phase <= BIST_DRAIN;
-      iso_q      <= 1'b1;
-      reset_q    <= 1'b1;
-      clk_en_q   <= 1'b0;
-      off_req_q  <= 1'b0;
-      awake_q    <= 1'b0;
-      hold_q     <= 1'b1;
-      drain_q    <= 1'b0;
-      go_q       <= 1'b0;
+      state       <= PWR_OFF;
+      step        <= 5'd0;
+      bist_phase  <= BIST_DRAIN;
+      iso_q       <= 1'b1;
+      reset_q     <= 1'b1;
+      clk_en_q    <= 1'b0;
+      off_req_q   <= 1'b0;
+      off_req_pin <= 1'b0;
+      awake_q     <= 1'b0;
+      awake_pin   <= 1'b0;
+      hold_q      <= 1'b1;
+      drain_q     <= 1'b0;
+      go_q        <= 1'b0;
     end else begin
       go_q <= 1'b0;
       if (step != 5'h1f) begin
@@ -149,9 +158,10 @@ module wcb_pwr_ctrl
           end else if (idle_settled && all_idle) begin
             state   <= PWR_OFF_REQ;
             step    <= 5'd0;
-            iso_q   <= 1'b1;
-            awake_q <= 1'b0;
-            drain_q <= 1'b0;
+            iso_q     <= 1'b1;
+            awake_q   <= 1'b0;
+            awake_pin <= 1'b0;
+            drain_q   <= 1'b0;
           end
         end
 
@@ -182,7 +192,8 @@ module wcb_pwr_ctrl
               clk_en_q <= 1'b0;
             end
             if (step == OFF_REQUEST) begin
-              off_req_q <= 1'b1;
+              off_req_q   <= 1'b1;
+              off_req_pin <= 1'b1;
             end
           end
         end
@@ -191,10 +202,11 @@ module wcb_pwr_ctrl
         // lets the rail synchronizer fill after a short reset.
         PWR_OFF: begin
           if (settled && !sleep_q && rail_q) begin
-            state     <= PWR_WAKE;
-            step      <= 5'd0;
-            off_req_q <= 1'b0;
-            clk_en_q  <= 1'b1;
+            state       <= PWR_WAKE;
+            step        <= 5'd0;
+            off_req_q   <= 1'b0;
+            off_req_pin <= 1'b0;
+            clk_en_q    <= 1'b1;
             reset_q   <= 1'b1;
             iso_q     <= 1'b1;
           end else if (settled && sleep_q && !off_req_q) begin
@@ -213,9 +225,10 @@ module wcb_pwr_ctrl
             iso_q <= 1'b0;
           end
           if (step == RELEASE_LAST) begin
-            state   <= PWR_AWAKE;
-            awake_q <= 1'b1;
-            hold_q  <= 1'b0;
+            state     <= PWR_AWAKE;
+            awake_q   <= 1'b1;
+            awake_pin <= 1'b1;
+            hold_q    <= 1'b0;
           end
         end
 
@@ -266,10 +279,16 @@ module wcb_pwr_ctrl
   assign part_iso    = iso_q;
   assign part_rst_n  = ~reset_q;
   assign part_clk_en = clk_en_q | test_mode;
-  assign pm_off_req  = off_req_q & ~test_mode;
-  assign pm_awake    = awake_q;
+  assign pm_off_req  = off_req_pin & ~test_mode;
+  assign pm_awake    = awake_pin;
+  assign awake       = awake_q;
   assign hold        = hold_q;
   assign drain       = drain_q;
   assign mbist_go    = go_q;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  assert property (@(posedge clk) disable iff (!rst_n) off_req_pin == off_req_q && awake_pin == awake_q);
 
 endmodule

@@ -135,7 +135,7 @@ module wcb_top
   logic [3:0][OCC_W-1:0]             part_high_water;
   logic [3:0]                        fg_grant;
   logic [3:0]                        fg_send;
-  logic                              fg_drain;
+  logic [3:0]                        fg_drain;
 
   logic [3:0]                        raw_xb_ready;
   logic [3:0]                        raw_fq_cand;
@@ -206,7 +206,7 @@ module wcb_top
     .fq_occupancy   (raw_fq_occupancy[0]),
     .fg_grant       (fg_grant[0]),
     .fg_send        (fg_send[0]),
-    .fg_drain       (fg_drain),
+    .fg_drain       (fg_drain[0]),
     .fg_hold        (part_hold[0]),
     .fb_valid       (raw_fb_valid[0]),
     .fb_addr        (raw_fb_addr[0]),
@@ -248,7 +248,7 @@ module wcb_top
     .fq_occupancy   (raw_fq_occupancy[1]),
     .fg_grant       (fg_grant[1]),
     .fg_send        (fg_send[1]),
-    .fg_drain       (fg_drain),
+    .fg_drain       (fg_drain[1]),
     .fg_hold        (part_hold[1]),
     .fb_valid       (raw_fb_valid[1]),
     .fb_addr        (raw_fb_addr[1]),
@@ -290,7 +290,7 @@ module wcb_top
     .fq_occupancy   (raw_fq_occupancy[2]),
     .fg_grant       (fg_grant[2]),
     .fg_send        (fg_send[2]),
-    .fg_drain       (fg_drain),
+    .fg_drain       (fg_drain[2]),
     .fg_hold        (part_hold[2]),
     .fb_valid       (raw_fb_valid[2]),
     .fb_addr        (raw_fb_addr[2]),
@@ -332,7 +332,7 @@ module wcb_top
     .fq_occupancy   (raw_fq_occupancy[3]),
     .fg_grant       (fg_grant[3]),
     .fg_send        (fg_send[3]),
-    .fg_drain       (fg_drain),
+    .fg_drain       (fg_drain[3]),
     .fg_hold        (part_hold[3]),
     .fb_valid       (raw_fb_valid[3]),
     .fb_addr        (raw_fb_addr[3]),
@@ -439,6 +439,8 @@ module wcb_top
   logic [3:0]        bist_part_fail;
   logic              bist_fifo_fail;
   logic              part_mbist_start;
+  logic              drain_status;
+  logic              awake_status;
 
   wcb_axil_regs u_regs (
     .axi_clk            (axi_clk),
@@ -473,8 +475,8 @@ module wcb_top
     .st_occupancy       (fq_occupancy),
     .st_fifo_level      (fifo_level),
     .st_pwr_state       (pwr_state),
-    .st_drain           (fg_drain),
-    .st_awake           (pm_awake),
+    .st_drain           (drain_status),
+    .st_awake           (awake_status),
     .st_ecc_corr        (corr_count),
     .st_ecc_uncorr      (uncorr_count),
     .st_poison_count    (poison_count),
@@ -519,6 +521,7 @@ module wcb_top
     .part_clk_en  (part_clk_en),
     .hold         (pwr_hold),
     .drain        (pwr_drain),
+    .awake        (awake_status),
     .state        (pwr_state)
   );
 
@@ -534,6 +537,8 @@ module wcb_top
   logic [OCC_W-1:0]      high_water_core;
   logic [3:0]            iso_stage;
   logic [3:0]            port_iso_stage;
+  logic [3:0]            start_stage;
+  logic [3:0]            part_drain;
 
   always_ff @(posedge core_clk) begin
     age_limit_core  <= cfg_age_limit;
@@ -546,23 +551,27 @@ module wcb_top
       port_iso_stage[p]  <= iso;
       reset_stage[p]     <= part_rst_n;
       part_hold[p]       <= pwr_hold | ~cfg_enable;
-      part_start[p]      <= part_mbist_start;
+      part_drain[p]      <= pwr_drain;
+      start_stage[p]     <= part_mbist_start;
       part_age_limit[p]  <= age_limit_core;
       part_high_water[p] <= high_water_core;
     end
   end
 
   // Test-mode forcing follows the last stage, so whatever the chains shift
-  // through the stages, the clamps stay open and the partition reset follows
-  // the test reset alone (in the reset controller). The ready clamp also
-  // closes with the reset synchronizer of its port.
+  // through the stages, the clamps stay open, no partition sequencer starts
+  // and the partition reset follows the test reset alone (in the reset
+  // controller). The ready clamp also closes with the reset synchronizer of
+  // its port.
   assign clamp_iso    = iso_stage & {4{~test_mode}};
   assign port_iso     = (port_iso_stage | ~port_rst_n) & {4{~test_mode}};
+  assign part_start   = start_stage & {4{~test_mode}};
 
   // ==========================================================================
   // Flush scheduler
   // ==========================================================================
   logic [6:0] fifo_count;
+  logic       flush_active;
   logic       beat_valid;
   logic [3:0] beat_source;
 
@@ -576,14 +585,17 @@ module wcb_top
     .fb_valid     (fb_valid),
     .fb_last      (fb_last),
     .cmd_flush    (cmd_flush),
-    .pwr_drain    (pwr_drain),
+    .power_drain  (part_drain),
     .fifo_count   (fifo_count),
     .fg_grant     (fg_grant),
     .fg_send      (fg_send),
     .fg_drain     (fg_drain),
+    .flush_active (flush_active),
     .beat_valid   (beat_valid),
     .beat_source  (beat_source)
   );
+
+  assign drain_status = flush_active | pwr_drain;
 
   // ==========================================================================
   // Beat selection
@@ -716,10 +728,9 @@ module wcb_top
     .fail        (bist_fail),
     .busy        (bist_busy),
     .part_fail_seen (bist_part_fail),
-    .fifo_fail   (bist_fifo_fail)
+    .fifo_fail   (bist_fifo_fail),
+    .mbist_done  (mbist_done),
+    .mbist_fail  (mbist_fail)
   );
-
-  assign mbist_done = bist_done;
-  assign mbist_fail = bist_fail;
 
 endmodule
