@@ -8,7 +8,9 @@ wrasse-wcb design review
 The plan was reviewed against the requirements by working concrete cases
 through it, recomputing its budgets and reporting only faults that could be
 shown with a failing case. Findings DR-01 to DR-13 come from the first review
-and SR-1 to SR-5 from the second. The last row records the macro models. Each
+and SR-1 to SR-5 from the second. TR-1 to TR-8 come from a review of the
+plan after the register stages and ECC rule that timing closure brought in.
+The last row records the macro models. Each
 finding is listed below with its severity, the fix now in the specification
 (or the reason for none) and the testbench run or flow run that covers it.
 Section numbers refer to the specification unless the interface
@@ -197,6 +199,78 @@ specification is named.
      - Candidates are taken by age first, then full lines, then the
        high-water mark (interface specification, section 5.3).
      - +test=hazards, one partial line aged under a stream of full lines.
+   * - TR-1
+     - fg_hold now reaches the partitions through a register and st_idle
+       returns through two. When the hold drops for a cycle (a sleep request
+       served as WAKE ends, a drain withdrawn and requested again, or
+       CTRL.ENABLE set just before a sleep request), the controller could
+       read an idle left from the earlier hold while a write is accepted,
+       isolate and lose the write.
+     - high
+     - st_idle is trusted from the sixth cycle of DRAIN or of the MBIST
+       drain, one cycle more than the round trip needs (section 4.4). A
+       sweep of 176 power-offs lost writes with a count of 2 and none
+       from 3 on.
+     - +test=power, the three cases with every port offering writes in
+       every cycle.
+   * - TR-2
+     - The plan let a flush read that finds its lane queue empty take the
+       read slot at once, without the in-flight check, so a flush granted
+       right after a first write could read the earlier line's word.
+     - high
+     - The rule is stated for every flush read, queued or not (section
+       3.5). The lanes already applied it to both.
+     - +test=hazards, one write allocating an entry under a held flush
+       command on every lane and both parities.
+   * - TR-3
+     - Only the outward controls were staged. The power and MBIST drain,
+       st_idle and the MBIST results still crossed the die in one cycle.
+     - medium
+     - The power drain passes one register per partition and is ORed there
+       with the flush flag, so a flush command still reaches fg_drain in
+       cycle 2. st_idle and the MBIST results return through two registers.
+     - Placed timing of the top (run table). +test=latency keeps 13 cycles.
+   * - TR-4
+     - The per-partition registers had no stated reset value, so during a
+       core reset with the rail off the clamps could open on an unpowered
+       partition.
+     - medium
+     - The registers have no reset of their own and follow the power
+       controller's outputs, which are reset to isolated and in reset.
+     - Four-state reset check and off-state check (make own-checks).
+   * - TR-5
+     - The test-mode forcing sat before the new registers, so in capture the
+       partition reset and MBIST start followed scan data.
+     - low
+     - The forcing follows the last stage, and MBIST start is forced low in
+       test mode there too.
+     - Scan shift check with the isolation flip-flop loaded with 1.
+   * - TR-6
+     - Whether a command written right after a core reset acts was left to
+       the synchronizer's settling.
+     - low
+     - A command completing within four cycles after the reset rises may be
+       dropped, and one from the fifth cycle on is taken (interface
+       specification, section 7.2).
+     - +test=reset_core, FLUSH and MBIST_START in each of cycles 0 to 6
+       after the rise.
+   * - TR-7
+     - The ECC count was undefined for a merge whose byte enables cover the
+       faulty half or the whole sector.
+     - low
+     - A read counts at most one event of each kind, whatever its byte
+       enables (interface specification, section 4.3).
+     - +test=ecc, single and double errors under full-half and full-sector
+       writes.
+   * - TR-8
+     - The power sequence gave controller cycles, which differ from the
+       cycles at the partition pins by the new register.
+     - low
+     - The sequence is stated at the partition pins and clamps, and the
+       controller changes the reset and isolation one cycle early (interface
+       specification, section 3.5).
+     - Open. No committed test checks the cycles at the partition pins,
+       which the testbench cannot see.
    * - Models
      - The platform's Verilog models of fakeram7_64x21 and fakeregfile_64x64
        OR a write into the stored word, and the 64x64 model has a single
