@@ -441,6 +441,18 @@ module wcb_flush_eng
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // Checks start once the reset has been low for eight cycles, because
+  // a random or all-ones start state holds no meaning before it has acted.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], ~rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic cand_shown;
 
   always_ff @(posedge clk) begin
@@ -448,7 +460,7 @@ module wcb_flush_eng
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       grant_offered : assert (~fg_grant | (cand_shown & (state == FLUSH_IDLE)));
       send_ready : assert (~fg_send | (state == FLUSH_READY));
     end

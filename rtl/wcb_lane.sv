@@ -581,16 +581,28 @@ module wcb_lane
   // Checks
   // --------------------------------------------------------------------------
 
-  sector_owned: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once the reset has been low for eight cycles, because
+  // a random or all-ones start state holds no meaning before it has acted.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], ~rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  sector_owned: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !op_valid || (op_sector - FIRST_SECTOR) < 2'(NSEC));
 
-  flush_not_first: assert property (@(posedge clk) disable iff (!rst_n)
+  flush_not_first: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !op_valid || !(op_flush && op_first));
 
-  phase_toggles: assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(rst_n) || phase != $past(phase));
+  phase_toggles: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    $past(rst_n) !== 1'b1 || phase != $past(phase));
 
-  merge_is_head: assert property (@(posedge clk) disable iff (!rst_n)
+  merge_is_head: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !s3_valid || (head_entry == s3_entry && head_bank == s3_bank && head_flush == s3_flush));
 
 endmodule

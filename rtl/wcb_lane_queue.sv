@@ -111,10 +111,22 @@ module wcb_lane_queue
   assign {second_flush, second_first, second_bank, second_entry} = key_q[1];
 
   // Checks
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once the reset has been low for eight cycles, because
+  // a random or all-ones start state holds no meaning before it has acted.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], ~rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !push || count < COUNT_W'(DEPTH));
 
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_underflow: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !pop || count != '0);
 
 endmodule

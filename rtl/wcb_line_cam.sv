@@ -127,6 +127,18 @@ module wcb_line_cam
 
   assign age_tick = prescale == 4'd15;
 
+  // Checks start once the reset has been low for eight cycles, because
+  // a random or all-ones start state holds no meaning before it has acted.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], ~rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Per-entry registers
   // --------------------------------------------------------------------------
@@ -211,7 +223,7 @@ module wcb_line_cam
 
       // Pending counts
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (reset_seen && rst_n) begin
           no_underflow : assert (~(done_here & ~issue_here) | (pending[i][s] != '0));
           no_overflow : assert (~(issue_here & ~done_here) | (pending[i][s] != '1));
         end
@@ -273,7 +285,7 @@ module wcb_line_cam
   // Checks
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       one_hit : assert ((hit & (hit - ENTRIES'(1))) == '0);
       alloc_free : assert (~(req_go & ~hit_any) | ~valid[free_index]);
       release_flushing : assert (~release_valid | (valid[release_entry] & flushing[release_entry] & entry_settled[release_entry]));
@@ -281,7 +293,7 @@ module wcb_line_cam
     end
   end
 
-  start_set: assert property (@(posedge clk) disable iff (!rst_n)
+  start_set: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !$past(flush_set) || start_written == written[rd_entry]);
 
 endmodule

@@ -162,13 +162,25 @@ module wcb_mask_port
   // Checks
   // --------------------------------------------------------------------------
 
-  one_reader: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once the reset has been low for eight cycles, because
+  // a random or all-ones start state holds no meaning before it has acted.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], ~rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_reader: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(a_mrd_en && b_mrd_en));
 
-  one_writer: assert property (@(posedge clk) disable iff (!rst_n)
+  one_writer: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(a_mwr_en && b_mwr_en));
 
-  pair_sectors: assert property (@(posedge clk) disable iff (!rst_n)
+  pair_sectors: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (!a_mrd_en || a_mrd_sector[1] == PAIR_BIT) && (!b_mrd_en || b_mrd_sector[1] == PAIR_BIT)
     && (!a_mwr_en || a_mwr_sector[1] == PAIR_BIT) && (!b_mwr_en || b_mwr_sector[1] == PAIR_BIT));
 

@@ -357,6 +357,18 @@ module wcb_part
   logic [LANES-1:0][1:0]                full_sector;
   logic [LANES-1:0][ENTRY_W-1:0]        full_entry;
 
+  // Lane checks start once the reset has been low for eight cycles, because
+  // a random or all-ones start state holds no meaning before it has acted.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], ~part_rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic write_here;
     logic op_valid;
@@ -420,7 +432,7 @@ module wcb_part
     );
 
     always_ff @(posedge clk) begin
-      if (lane_rst_n[l]) begin
+      if (reset_seen && lane_rst_n[l]) begin
         flush_entry_match : assert (~fr_valid[l] | (fr_entry[l] == flush_entry));
       end
     end
