@@ -62,7 +62,9 @@ module wcb_up_port
   logic       credit_in;
   logic [8:0] credits;
 
-  assign pop = head_valid & (credits != 9'd0);
+  // A credit registered in this cycle is spent at once, so a beat that
+  // waited in the FIFO leaves within the specified three cycles.
+  assign pop = head_valid & ((credits != 9'd0) | credit_in);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
