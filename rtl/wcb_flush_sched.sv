@@ -263,12 +263,24 @@ module wcb_flush_sched
   // The counts above rest on the expected beats, so every beat on fb_* must
   // come from the partition sent to and in the expected cycle, and the
   // reservations must keep the register files from overflowing.
-  assert property (@(posedge clk) disable iff (!rst_n) fb_valid == (beat_source & {4{beat_valid}}));
-  assert property (@(posedge clk) disable iff (!rst_n) (fb_valid & fb_last) == (beat_source & {4{beat_last}}));
-  assert property (@(posedge clk) disable iff (!rst_n) reserved <= 5'd16);
-  assert property (@(posedge clk) disable iff (!rst_n) {1'b0, fifo_count} + {3'b000, reserved} <= 8'(FIFO_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant_q) && $onehot0(send_q));
-  assert property (@(posedge clk) disable iff (!rst_n) grant_pin == grant_q && send_pin == send_q);
-  assert property (@(posedge clk) disable iff (!rst_n) flush_pin == {4{flush_active}});
+  // Checks start once the reset has been low for eight cycles, because
+  // a random or all-ones start state holds no meaning before it has acted.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[6:0], ~rst_n};
+    if (&reset_history) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) fb_valid == (beat_source & {4{beat_valid}}));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (fb_valid & fb_last) == (beat_source & {4{beat_last}}));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) reserved <= 5'd16);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) {1'b0, fifo_count} + {3'b000, reserved} <= 8'(FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(grant_q) && $onehot0(send_q));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) grant_pin == grant_q && send_pin == send_q);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) flush_pin == {4{flush_active}});
 
 endmodule
