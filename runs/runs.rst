@@ -141,3 +141,13 @@ area in um2 without macros unless stated.
      - not routed
      - 76%
      - record 06
+   * - 13
+     - wcb_top
+     - global route, hand-built trunk and fences (not kept)
+     - -1,264.0
+     - -735,155
+     - -128.1
+     - 11,350 congested gcells
+     - not routed
+     - 73%
+     - record 13
