@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Run 13: top with a hand-built trunk and fenced units
-===================================================
+====================================================
 
 1. Purpose
 ==========
