@@ -42,6 +42,7 @@ all: place
 include flow/flow.mk
 include tools/equiv.mk
 include checks/checks.mk
+include checks/signoff_extra.mk
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

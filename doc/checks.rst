@@ -151,3 +151,124 @@ The checks leave the following out:
   placed top is flattened, so the signal is not looked up in the layout.
 - Both RTL runs use the behavioural macro models, which keep their contents
   through the off period.
+
+7. Flat timing
+==============
+
+7.1 Design
+----------
+
+The sign-off command times each level alone and reads the partition at the top
+through its timing views, so paths that cross a partition boundary are timed
+only with the abstract. The flat run times them through both netlists. The
+top's final netlist is linked with each of ``u_part0`` to ``u_part3`` bound to
+the partition's final netlist. The top's parasitics are read at the top, and
+the partition's parasitics are read once for each instance with ``read_spef
+-path``. The inputs are the output folders of the two sign-off runs, given as
+make variables and read as listed below.
+
+================  ===========================  ==========================================
+Variable          Default                      Files read
+================  ===========================  ==========================================
+FLAT_PART_OUT     ``build/signoff/wcb_part``   ``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``
+FLAT_TOP_OUT      ``build/signoff/wcb_top``    ``layout/final.v``, ``parasitics/SS.spef`` and ``FF.spef``
+================  ===========================  ==========================================
+
+The layout tool runs one session for each mode and corner, six in all. Each
+session reads the kit's Liberty of its corner for every threshold, the memory
+views, and the top's SDC of the mode, and then propagates every clock. The
+sessions are listed below.
+
+=======  ==========================  ===========================
+Mode     Constraints                 Corners
+=======  ==========================  ===========================
+func     ``wcb_top_func.sdc``        slow (SS), fast (FF)
+shift    ``wcb_top_shift.sdc``       slow (SS), fast (FF)
+capture  ``wcb_top_capture.sdc``     slow (SS), fast (FF)
+=======  ==========================  ===========================
+
+The top's SDC derates only the register files of the FIFO. The partition's
+memories also have a typical view only, so the run gives all three memory
+types the same 10% derate that the partition's SDC sets.
+
+7.2 Run-time libraries
+----------------------
+
+Two kinds of Liberty file are read as copies that make writes under
+``build/flat/liberty``. The clock arc of the kit's clock gate carries a
+condition on its enables, and the timer passes no edge through a gate whose
+enable or test enable is held at 1. The partitions' clocks pass such gates in
+test mode, so the copies of the sequential files drop that condition. The
+layout tool also takes a cell for a macro only by the ``is_macro_cell``
+attribute, which the memory files lack. The SDC's mean clock arrival must
+leave the memories out, so the copies of the memory files carry the
+attribute. Without it, a memory clock pin about 1.5 ns late in shift mode was
+chosen as the reference of the port delays.
+
+7.3 Report and verdict
+----------------------
+
+``make flat-timing`` writes ``build/flat/flat.rpt``, which holds for each
+session its inputs, the number of loaded nets without parasitics, the lines
+``worst slack max X`` and ``worst slack min X`` in ps, the total negative
+slack and the three worst paths of each kind. A session fails on a negative
+slack unless ``signoff/pending`` lists its key, which is
+``flat-MODE-CORNER-setup`` or ``flat-MODE-CORNER-hold``. It also fails when a
+slack is missing, infinite or not a number, when a driver with a load has no
+parasitics, and when the tool stops. Drivers without a load, such as unused
+inputs and spare adder outputs, are not annotated and are not counted. Every
+session runs, and the target fails if any of them failed.
+
+``make flat-timing-case`` cuts the clk_core period to 300 ps in a copy of the
+functional SDC and runs the slow session with an empty pending list, which
+must fail on setup. A second run with a partition folder that holds no outputs
+must fail as well.
+
+7.4 Limits
+----------
+
+- The port delays of the SDC follow the mean clock arrival, which in a flat
+  session is taken over the partitions' registers as well as the top's. Port
+  paths can therefore differ from the top's own sign-off, which judges them.
+- The layout tool counts coupling capacitance as capacitance to ground.
+- The memory views are typical-only, so every path through a memory is an
+  estimate.
+
+8. IR maps
+==========
+
+The sign-off IR check writes ``ir/NET.voltage.csv`` for each supply net into
+its output folder. The file has one row for each supply pin of each instance,
+with the columns ``Instance``, ``Terminal``, ``Layer``, ``X location``,
+``Y location`` (um) and ``Voltage`` (V). ``checks/ir_map.py`` draws the drop
+of one file as a PNG picture over the extent of the pins, north up. The drop
+is counted from 0.7 V on VDD and VDD_WCB and from 0 V on VSS. The area is
+divided into 240 square bins across, and each bin shows the worst drop of the
+pins in it. Bins without a pin, such as the memories' interiors, are grey. The
+colour scale runs in mV from 0 to the worst drop, which is printed above the
+map and marked on it with a white cross. The script also prints the worst drop
+with its place.
+
+``make ir-maps`` draws the pictures listed below. The output folders are the
+make variables IR_PART_OUT and IR_TOP_OUT, by default ``build/signoff/wcb_part``
+and ``build/signoff/wcb_top``.
+
+==========  ===========  ==============================
+Level       Net          Picture
+==========  ===========  ==============================
+wcb_part    VDD_WCB      ``build/ir/wcb_part_VDD_WCB.png``
+wcb_part    VSS          ``build/ir/wcb_part_VSS.png``
+wcb_top     VDD          ``build/ir/wcb_top_VDD.png``
+wcb_top     VDD_WCB      ``build/ir/wcb_top_VDD_WCB.png``
+wcb_top     VSS          ``build/ir/wcb_top_VSS.png``
+==========  ===========  ==============================
+
+The script fails, and leaves no picture, on a missing file, a header other
+than the one above, a row without six fields, a value that does not parse or
+is not finite, and a file without rows. ``make ir-maps-case`` runs the first,
+fourth and fifth of these on files under ``tests/cases/`` or a missing file.
+
+The maps judge nothing. The limits of 0.8% for the partition and 1.6% for the
+top are judged by the sign-off IR check. That check counts only logic cells
+and memories, while the maps also show filler, tap and decap pins, so the
+worst drop of a map can differ slightly from the sign-off figure.

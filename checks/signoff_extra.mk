@@ -1,0 +1,109 @@
+# ============================================================================
+# signoff_extra.mk : flat timing and IR maps of both levels
+# ============================================================================
+
+FLAT          := $(BUILD)/flat
+FLAT_PART_OUT ?= $(BUILD)/signoff/wcb_part
+FLAT_TOP_OUT  ?= $(BUILD)/signoff/wcb_top
+FLAT_MODES    := func shift capture
+FLAT_CORNERS  := slow fast
+FLAT_LIBRARY  := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_SEQUENTIAL := $(foreach vt,RVT LVT SLVT,$(foreach pvt,SS FF, \
+                   $(FLAT)/liberty/asap7sc7p5t_SEQ_$(vt)_$(pvt)_nldm_220123.lib))
+FLAT_MEMORIES := $(foreach memory,fakeram7_64x256 fakeram7_64x21 fakeregfile_64x64, \
+                   $(FLAT)/liberty/$(memory).lib)
+FLAT_LIBERTY  := $(FLAT_SEQUENTIAL) $(FLAT_MEMORIES)
+
+IR           := $(BUILD)/ir
+IR_PART_OUT  ?= $(BUILD)/signoff/wcb_part
+IR_TOP_OUT   ?= $(BUILD)/signoff/wcb_top
+IR_PART_NETS := VDD_WCB VSS
+IR_TOP_NETS  := VDD VDD_WCB VSS
+
+.PHONY: flat-timing flat-timing-case ir-maps ir-maps-case
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+# The clock arc of the kit's clock gate is conditioned on its enables, and the
+# timer passes no edge through a gate whose enable or test enable is held at
+# 1. That would leave the partitions untimed in test mode, so the flat run
+# reads copies of the sequential files without that condition.
+$(FLAT_SEQUENTIAL): $(FLAT)/liberty/%.lib: $(FLAT_LIBRARY)/%.lib
+	@mkdir -p $(dir $@)
+	sed '/timing_type : combinational_/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	! cmp -s $< $@
+
+# The layout tool takes a cell for a macro only by its Liberty attribute,
+# which the memory files lack. Without it, the SDC's mean clock arrival counts
+# the memories' clock pins and may pick one as the reference of the port
+# delays.
+$(FLAT_MEMORIES): $(FLAT)/liberty/%.lib: $(FLAT_LIBRARY)/%.lib
+	@mkdir -p $(dir $@)
+	sed 's/^cell(.*) {$$/&\n    is_macro_cell : true;/' $< > $@
+	! cmp -s $< $@
+
+# $(call flat_session,MODE,CORNER,SDC,REPORT,PENDING,PARTITION OUT) times
+# the top with the four partitions in one mode and corner.
+define flat_session
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4) FLAT_PENDING=$(5) \
+FLAT_PART_OUT=$(6) FLAT_TOP_OUT=$(FLAT_TOP_OUT) FLAT_LIBERTY=$(FLAT)/liberty \
+$(PNR) checks/flat_timing.tcl
+endef
+
+# Every session runs, and the target fails if any of them failed.
+flat-timing: $(FLAT_LIBERTY)
+	@mkdir -p $(FLAT)
+	rm -f $(FLAT)/flat.rpt $(FLAT)/*.log
+	status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    session=$(FLAT)/$${mode}_$${corner}; \
+	    rm -f $$session.rpt; \
+	    $(call flat_session,$$mode,$$corner,constraints/wcb_top_$$mode.sdc,$$session.rpt,signoff/pending,$(FLAT_PART_OUT)) \
+	      > $$session.log 2>&1 || status=1; \
+	    grep -E '^(pass|open|FAIL) ' $$session.log || echo "FAIL flat-$$mode-$$corner: no verdict, see $$session.log"; \
+	    cat $$session.rpt >> $(FLAT)/flat.rpt 2>/dev/null || status=1; \
+	  done; \
+	done; \
+	test $$status -eq 0
+
+# The clock period is cut to 300 ps, which must fail setup even where
+# signoff/pending lists the real misses. A partition folder without outputs
+# must fail as well.
+flat-timing-case: $(FLAT_LIBERTY)
+	@mkdir -p $(FLAT)/cases/empty
+	cp constraints/wcb_top_common.sdc $(FLAT)/cases/
+	sed -f tests/cases/flat_timing_short_period.sed constraints/wcb_top_func.sdc > $(FLAT)/cases/wcb_top_func.sdc
+	! cmp -s constraints/wcb_top_func.sdc $(FLAT)/cases/wcb_top_func.sdc
+	! $(call flat_session,func,slow,$(FLAT)/cases/wcb_top_func.sdc,$(FLAT)/cases/short_period.rpt,/dev/null,$(FLAT_PART_OUT)) \
+	  > $(FLAT)/cases/short_period.log 2>&1
+	grep '^FAIL flat-func-slow-setup' $(FLAT)/cases/short_period.log
+	! $(call flat_session,func,slow,constraints/wcb_top_func.sdc,$(FLAT)/cases/empty.rpt,signoff/pending,$(FLAT)/cases/empty) \
+	  > $(FLAT)/cases/empty.log 2>&1
+
+# ----------------------------------------------------------------------------
+# IR maps
+# ----------------------------------------------------------------------------
+# Each supply net of the sign-off IR check gives one picture. The drop counts
+# from 0.7 V on a supply and from 0 V on the ground.
+# $(call ir_map,OUT,LEVEL,NET) draws one net of one level.
+define ir_map
+python3 checks/ir_map.py $(1)/ir/$(3).voltage.csv $(IR)/$(2)_$(3).png $(if $(filter VSS,$(3)),0,0.7)
+endef
+
+ir-maps:
+	status=0; \
+	$(foreach net,$(IR_PART_NETS),$(call ir_map,$(IR_PART_OUT),wcb_part,$(net)) || status=1; ) \
+	$(foreach net,$(IR_TOP_NETS),$(call ir_map,$(IR_TOP_OUT),wcb_top,$(net)) || status=1; ) \
+	test $$status -eq 0
+
+# A file without rows, a row short of a field and a missing file must each
+# fail and leave no picture.
+ir-maps-case:
+	@mkdir -p $(IR)/cases
+	rm -f $(IR)/cases/*.png $(IR)/cases/absent.voltage.csv
+	! python3 checks/ir_map.py tests/cases/ir_map_no_rows.csv $(IR)/cases/no_rows.png 0.7
+	! python3 checks/ir_map.py tests/cases/ir_map_unparsed.csv $(IR)/cases/unparsed.png 0.7
+	! python3 checks/ir_map.py $(IR)/cases/absent.voltage.csv $(IR)/cases/absent.png 0.7
+	test -z "$$(ls $(IR)/cases/*.png 2>/dev/null)"
