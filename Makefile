@@ -58,7 +58,7 @@ CI := $(BUILD)/ci
 ci: ci-cases ci-function ci-flow ci-early ci-equiv ci-own
 
 # Own checks on inputs that must fail
-ci-cases:
+ci-cases: ir-maps-case
 	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_negative.rpt /dev/null
 	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_unparsed.rpt /dev/null
 
