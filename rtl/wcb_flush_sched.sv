@@ -6,6 +6,7 @@ module wcb_flush_sched
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   // Partition status, after the clamps
   input  logic [3:0]         fq_cand,
@@ -275,8 +276,10 @@ module wcb_flush_sched
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) fb_valid == (beat_source & {4{beat_valid}}));
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (fb_valid & fb_last) == (beat_source & {4{beat_last}}));
+  // The beat checks hold in functional mode only. In test mode the clamps
+  // are open and the partitions' beat flops shift scan data.
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || test_mode !== 1'b0) fb_valid == (beat_source & {4{beat_valid}}));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || test_mode !== 1'b0) (fb_valid & fb_last) == (beat_source & {4{beat_last}}));
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) reserved <= 5'd16);
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) {1'b0, fifo_count} + {3'b000, reserved} <= 8'(FIFO_DEPTH));
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(grant_q) && $onehot0(send_q));

@@ -578,6 +578,7 @@ module wcb_top
   wcb_flush_sched u_sched (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .fq_cand      (fq_cand),
     .fq_first     (fq_first),
     .fq_nbeats    (fq_nbeats),
