@@ -4,9 +4,11 @@
 module wcb_clamp
   import wcb_pkg::*;
 (
-  // Both arrive already released in test mode. The ready clamp has its own
-  // copy at the crossbar port, which also closes in a core reset.
+  // All arrive already released in test mode. The ready clamp has its own
+  // copy at the crossbar port, which also closes in a core reset. The beat
+  // takes six copies, one for each FIFO bank's share of its fields.
   input  logic                   iso,
+  input  logic [5:0]             beat_iso,
   input  logic                   ready_iso,
 
   // From the partition
@@ -56,9 +58,11 @@ module wcb_clamp
   output logic                   mbist_fail
 );
 
-  logic pass;
+  logic       pass;
+  logic [5:0] beat_pass;
 
-  assign pass = ~iso;
+  assign pass      = ~iso;
+  assign beat_pass = ~beat_iso;
 
   // Handshake and status
   assign xb_ready       = xb_ready_in & ~ready_iso;
@@ -70,14 +74,14 @@ module wcb_clamp
   assign mbist_done     = mbist_done_in & pass;
   assign mbist_fail     = mbist_fail_in & pass;
 
-  // Flush beat
+  // Flush beat, by FIFO bank
+  assign fb_data        = fb_data_in & {{64{beat_pass[3]}}, {64{beat_pass[2]}}, {64{beat_pass[1]}}, {64{beat_pass[0]}}};
+  assign fb_mask        = fb_mask_in & {BYTES{beat_pass[4]}};
+  assign fb_poison      = fb_poison_in & {BYTES{beat_pass[4]}};
+  assign fb_addr        = fb_addr_in & {BEAT_ADDR_W{beat_pass[5]}};
+  assign fb_last        = fb_last_in & beat_pass[5];
+  assign fb_line_poison = fb_line_poison_in & beat_pass[5];
   assign fb_valid       = fb_valid_in & pass;
-  assign fb_addr        = fb_addr_in & {BEAT_ADDR_W{pass}};
-  assign fb_data        = fb_data_in & {DATA_W{pass}};
-  assign fb_mask        = fb_mask_in & {BYTES{pass}};
-  assign fb_poison      = fb_poison_in & {BYTES{pass}};
-  assign fb_last        = fb_last_in & pass;
-  assign fb_line_poison = fb_line_poison_in & pass;
 
   // Error events
   assign st_ecc_corr    = st_ecc_corr_in & {SECTORS{pass}};

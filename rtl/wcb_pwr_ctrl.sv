@@ -33,15 +33,17 @@ module wcb_pwr_ctrl
   output logic [2:0] state
 );
 
-  // Steps counted from state entry. Partition reset and isolation reach the
-  // partitions through one register stage, so on power-on both change here
-  // one step early and the partitions see them in w+16 and w+20.
+  // Steps counted from state entry. Partition reset, isolation and the clock
+  // enable reach the partitions through one register stage, so on power-on
+  // reset and isolation change here one step early and the partitions see
+  // them in w+16 and w+20. The clock enable falls in step 3 and the gates
+  // close in step 5, ahead of pm_off_req.
   localparam logic [4:0] WAKE_RESET_LAST = 5'd14;
   localparam logic [4:0] WAKE_ISO_LAST   = 5'd18;
   localparam logic [4:0] BIST_RESET_LAST = 5'd15;
   localparam logic [4:0] RELEASE_LAST    = 5'd19;
   localparam logic [4:0] OFF_RESET       = 5'd0;
-  localparam logic [4:0] OFF_CLOCK       = 5'd4;
+  localparam logic [4:0] OFF_CLOCK       = 5'd3;
   localparam logic [4:0] OFF_REQUEST     = 5'd5;
 
   // Idle is trusted from this step of a drain. Hold may have dropped for one

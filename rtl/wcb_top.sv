@@ -92,6 +92,8 @@ module wcb_top
   logic       axi_clk;
   logic [3:0] part_clk;
   logic       part_clk_en;
+  logic [3:0] clk_en_stage;
+  logic [3:0] part_gate_en;
   logic       core_rst_n;
   logic       axi_rst_n;
   logic [3:0] port_rst_n;
@@ -104,7 +106,7 @@ module wcb_top
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),
     .scan_en     (scan_en),
-    .part_clk_en ({4{part_clk_en}}),
+    .part_clk_en (part_gate_en),
     .core_clk    (core_clk),
     .axi_clk     (axi_clk),
     .part_clk    (part_clk)
@@ -128,6 +130,7 @@ module wcb_top
   // ==========================================================================
   // raw_* leave the partitions on VDD_WCB and are read only by the clamps.
   logic [3:0]                        clamp_iso;
+  logic [3:0][5:0]                   clamp_beat_iso;
   logic [3:0]                        port_iso;
   logic [3:0]                        part_hold;
   logic [3:0]                        part_start;
@@ -364,6 +367,7 @@ module wcb_top
   for (genvar p = 0; p < 4; p++) begin : g_clamp
     wcb_clamp u_clamp (
       .iso               (clamp_iso[p]),
+      .beat_iso          (clamp_beat_iso[p]),
       .ready_iso         (port_iso[p]),
       .xb_ready_in       (raw_xb_ready[p]),
       .fq_cand_in        (raw_fq_cand[p]),
@@ -540,6 +544,11 @@ module wcb_top
   logic [3:0]            start_stage;
   logic [3:0]            part_drain;
 
+  // The beat clamps of a partition take six equal copies of its isolation
+  // stage, one for each FIFO bank's share of the beat, so that no copy drives
+  // more than 64 clamps. Synthesis must not join them.
+  (* keep *) logic [3:0][5:0] beat_iso_stage;
+
   always_ff @(posedge core_clk) begin
     age_limit_core  <= cfg_age_limit;
     high_water_core <= cfg_high_water;
@@ -548,8 +557,10 @@ module wcb_top
   always_ff @(posedge core_clk) begin
     for (int p = 0; p < 4; p++) begin
       iso_stage[p]       <= iso;
+      beat_iso_stage[p]  <= {6{iso}};
       port_iso_stage[p]  <= iso;
       reset_stage[p]     <= part_rst_n;
+      clk_en_stage[p]    <= part_clk_en;
       part_hold[p]       <= pwr_hold | ~cfg_enable;
       part_drain[p]      <= pwr_drain;
       start_stage[p]     <= part_mbist_start;
@@ -563,9 +574,11 @@ module wcb_top
   // and the partition reset follows the test reset alone (in the reset
   // controller). The ready clamp also closes with the reset synchronizer of
   // its port.
-  assign clamp_iso    = iso_stage & {4{~test_mode}};
-  assign port_iso     = (port_iso_stage | ~port_rst_n) & {4{~test_mode}};
-  assign part_start   = start_stage & {4{~test_mode}};
+  assign part_gate_en   = clk_en_stage | {4{test_mode}};
+  assign clamp_iso      = iso_stage & {4{~test_mode}};
+  assign clamp_beat_iso = beat_iso_stage & {24{~test_mode}};
+  assign port_iso       = (port_iso_stage | ~port_rst_n) & {4{~test_mode}};
+  assign part_start     = start_stage & {4{~test_mode}};
 
   // ==========================================================================
   // Flush scheduler
@@ -603,34 +616,27 @@ module wcb_top
   // ==========================================================================
   // Beats are merged with AND-OR on the partition the scheduler last sent to,
   // a flop, so fb_valid is not on the path into the FIFO and the output
-  // register.
-  logic [BEAT_ADDR_W-1:0] beat_addr;
-  logic [DATA_W-1:0]      beat_data;
-  logic [BYTES-1:0]       beat_mask;
-  logic [BYTES-1:0]       beat_poison;
-  logic                   beat_last;
-  logic                   beat_line_poison;
+  // register. Partitions 0 and 1 are merged beside each other, and 2 and 3
+  // likewise. The two kept pair words meet at the FIFO, so one beat bus
+  // crosses each half of the north band.
+  localparam int BEAT_W = BEAT_ADDR_W + DATA_W + 2 * BYTES + 2;
+
+  logic [3:0][BEAT_W-1:0] part_beat;
+  logic [3:0][BEAT_W-1:0] part_pick;
+  (* keep *) logic [BEAT_W-1:0] west_beat;
+  (* keep *) logic [BEAT_W-1:0] east_beat;
+  logic [BEAT_W-1:0]      beat;
   logic [FIFO_W-1:0]      beat_word;
 
-  always_comb begin
-    beat_addr        = '0;
-    beat_data        = '0;
-    beat_mask        = '0;
-    beat_poison      = '0;
-    beat_last        = 1'b0;
-    beat_line_poison = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      beat_addr        = beat_addr | (fb_addr[p] & {BEAT_ADDR_W{beat_source[p]}});
-      beat_data        = beat_data | (fb_data[p] & {DATA_W{beat_source[p]}});
-      beat_mask        = beat_mask | (fb_mask[p] & {BYTES{beat_source[p]}});
-      beat_poison      = beat_poison | (fb_poison[p] & {BYTES{beat_source[p]}});
-      beat_last        = beat_last | (fb_last[p] & beat_source[p]);
-      beat_line_poison = beat_line_poison | (fb_line_poison[p] & beat_source[p]);
-    end
+  for (genvar p = 0; p < 4; p++) begin : g_beat
+    assign part_beat[p] = {fb_line_poison[p], fb_last[p], fb_addr[p], fb_poison[p], fb_mask[p], fb_data[p]};
+    assign part_pick[p] = part_beat[p] & {BEAT_W{beat_source[p]}};
   end
 
-  assign beat_word  = {{(FIFO_W-DATA_W-2*BYTES-BEAT_ADDR_W-2){1'b0}},
-                       beat_line_poison, beat_last, beat_addr, beat_poison, beat_mask, beat_data};
+  assign west_beat = part_pick[0] | part_pick[1];
+  assign east_beat = part_pick[2] | part_pick[3];
+  assign beat      = west_beat | east_beat;
+  assign beat_word = {{(FIFO_W-BEAT_W){1'b0}}, beat};
 
   // ==========================================================================
   // Upward FIFO and port
