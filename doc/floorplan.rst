@@ -125,7 +125,7 @@ utilization reaches 61.8 % at routing. The first placement used 57.8 %.
 3. Top
 ======
 
-The top ``wcb_top`` is 770.796 x 255.690 um, an aspect ratio of 3.0. The four
+The top ``wcb_top`` is 770.796 x 268.920 um, an aspect ratio of 2.87. The four
 partitions ``u_part0`` to ``u_part3`` sit in a row from west to east on the
 south strip, which holds the crossbar port buffers and the ready clamps. The
 north band above the row holds the output clamps, the flush scheduler, the
@@ -164,12 +164,23 @@ The die is derived from the partition outline as listed below.
      - partition
      - 207.36
    * - height
-     - north band, 141 rows
-     - 38.07
+     - north band, 190 rows
+     - 51.30
 
-The channels are 10.8 um wide, within the 12 um limit, and have no rows. The
-FIFO register files are 8 um apart with 16 um in the middle. The west three are
-mirrored, so every pin edge faces the middle of the die. Each crossbar port
+The channels are 10.8 um wide, within the 12 um limit. The FIFO register files
+are 20 um apart with 40 um in the middle, so each gap serves the pins of one
+file and the middle gap those of two. The west three are mirrored, so every pin
+edge faces the middle of the die. The row stands 8 rows below the north core
+edge.
+
+The height of the north band is set by the horizontal tracks past the FIFO
+row. The files block M1 to M4, so over them only M6 runs east to west, about 6
+tracks a micron at the 25 % derate, against about 24 tracks a micron over
+free rows. The four beats are merged in pairs beside partitions 1 and 2, so
+each half of the die sends one beat bus of 357 wires to the FIFO, where the
+files' read and write data and the upward port's wires join it. With 190 rows
+the 21 um of free rows below the FIFO row give about 500 tracks, and the files
+about 170 more. Each crossbar port
 ``xb<n>_`` has its pins on the south edge under ``u_part<n>``, the upward port
 is on the north edge with ``clk_core`` in the middle of it, and the AXI4-Lite,
 power handshake, reset and test ports are on the west edge.
@@ -238,7 +249,10 @@ and a chain runs south along the west half of its strip and back north along
 the east half, so both ends lie near the scan pins on the north edge. The
 partition has 8 chains, on ``scan_in[k]`` to ``scan_out[k]``, and the top has 4
 on bits 32 to 35. The scan flop has only an inverting output, so each flop
-inverts the shifted data.
+inverts the shifted data. The top's scan ports are timed on ``clk_core``, so
+each of its chains begins and ends on a ``clk_core`` register. Where the order
+by location puts an AXI register at an end, the nearest ``clk_core`` register
+along the chain takes its place.
 
 7. Ports
 ========
@@ -248,6 +262,12 @@ inserted after timing-driven placement. The test mode, the scan enable and the
 clock are left out, because they are held by case analysis or carry the clock.
 A port then has the same capacitance and drive in every build, whatever logic
 stands behind it.
+
+The stage register of each ready clamp and the reset synchronizer of its port
+are placed in the south strip under the ``xb<n>_ready`` pin, because the ready
+has 300 ps of budget and the placer left them up to 400 um away, where the
+wires from the power controller and the partition meet. The logic around them
+is placed again with them held.
 
 The partition's outputs drive the top's wire from the north edge into the north
 band, where the output clamps are placed, and one clamp input. The load is
@@ -313,9 +333,17 @@ gate.
 
 In the top the ``clk_core`` pin is in the middle of the north edge. The core
 clock mux is placed under the pin, and each partition's clock gate just above
-that partition's ``clk`` pin. The top's FIFO register files are handled as the
-partition's memories, and the partitions are sinks whose insertion delay comes
-from their timing view.
+that partition's ``clk`` pin, with the register that stages its enable next to
+it. The top's FIFO register files are handled as the partition's memories, and
+the partitions are sinks whose insertion delay comes from their timing view,
+so the tree delays the core registers to the partitions' registers.
+
+Two delays are added once the tree is built. Buffers at the ``clk_axi`` port
+delay the AXI tree until the mean arrival at its registers meets that at the
+core registers, because the two clocks exchange data in every ``clk_axi``
+cycle. Buffers in front of the earlier partition pins bring them to the
+latest, so that the crossbar inputs and the beats of every partition see the
+same clock. Every added buffer is kept from later repair.
 
 Once the tree is built, the constraints are read again, so that the port
 budgets count from the mean clock arrival at the registers. Setup is then

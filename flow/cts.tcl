@@ -158,6 +158,11 @@ foreach memory $memories {
 }
 puts "clock: $hung memories on buffers of their own beside [llength $leaves] register leaves"
 
+# Tree work of the level's own
+if {[file exists flow/tree_$level.tcl]} {
+  source flow/tree_$level.tcl
+}
+
 # ---------------------------------------------------------------------------
 # Budgets on the tree
 # ---------------------------------------------------------------------------

@@ -37,9 +37,10 @@ set band_top   [expr {[$first_part yMax] / double($dbu)}]
 # ---------------------------------------------------------------------------
 # FIFO row
 # ---------------------------------------------------------------------------
-# Six register files in the middle of the north band, ordered by name. The
+# Six register files at the middle of the north band, ordered by name. The
 # west three are mirrored so that every pin edge faces the middle, and a
-# wider gap there takes both facing pin edges.
+# wider gap there takes both facing pin edges. The row stands near the north
+# edge, so that the beat wires that pass it have the rest of the band below.
 set fifo_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
@@ -55,7 +56,7 @@ set fifo_height [expr {[$master getHeight] / double($dbu)}]
 set row_width   [expr {$fifo_count * $fifo_width + ($fifo_count - 2) * $fifo_gap + $fifo_middle_gap}]
 set fifo_x      [expr {($core_left + $core_right - $row_width) / 2.0}]
 set band_bottom [expr {$part_y + $part_height}]
-set fifo_rows   [expr {round(($core_top - $band_bottom - $fifo_height) / 2.0 / $row_height)}]
+set fifo_rows   [expr {int(($core_top - $band_bottom - $fifo_height) / $row_height) - $fifo_top_rows}]
 set fifo_y      [expr {$band_bottom + $fifo_rows * $row_height}]
 foreach name $fifo_macros index [lsearch -all $fifo_macros *] {
   set west [expr {$index < $half}]

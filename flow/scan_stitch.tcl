@@ -76,6 +76,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend chains [lmap entry [concat $down $up] {lindex $entry 2}]
 }
 
+# The scan ports are timed on scan_clock, where a level names it, so each
+# chain begins and ends on a register of that clock. The nearest such
+# register along the chain takes the end's place.
+if {[info exists scan_clock]} {
+  set port_clocked {}
+  foreach cell [all_registers -clock [get_clocks $scan_clock] -cells] {
+    dict set port_clocked [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set ordered {}
+  foreach chain $chains {
+    foreach end {head tail} {
+      if {$end eq "tail"} {
+        set chain [lreverse $chain]
+      }
+      set index 0
+      while {$index < [llength $chain] && ![dict exists $port_clocked [[lindex $chain $index] getName]]} {
+        incr index
+      }
+      if {$index > 0 && $index < [llength $chain]} {
+        set chain [linsert [lreplace $chain $index $index] 0 [lindex $chain $index]]
+      }
+    }
+    lappend ordered [lreverse $chain]
+  }
+  set chains $ordered
+}
+
 # ---------------------------------------------------------------------------
 # Stitching
 # ---------------------------------------------------------------------------

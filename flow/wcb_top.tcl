@@ -21,15 +21,16 @@ set core_margin   1.08
 set west_sites    834
 set channel_sites 200
 set south_rows    30
-set north_rows    141
+set north_rows    190
 set partitions    {u_part0 u_part1 u_part2 u_part3}
 set util_max      0.80
 set util_min      0.20
 
 # Macro keep-outs and the FIFO row in the north band
 set macro_halo        2.0
-set fifo_gap          8.0
-set fifo_middle_gap   16.0
+set fifo_gap          20.0
+set fifo_middle_gap   40.0
+set fifo_top_rows     8
 set pin_channel_width 3.0
 set pin_channel_fill  40
 
@@ -76,11 +77,12 @@ set scan_in_port  scan_in
 set scan_out_port scan_out
 set scan_enable   scan_en
 set scan_exclude  {*sync_first*}
+set scan_clock    clk_core
 
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-set place_density 0.60
+set place_density 0.45
 # Repair of the long top wires would otherwise reach for SLVT buffers and
 # break the 28 % share of the level.
 lappend dont_use *_ASAP7_75t_SL
@@ -97,9 +99,18 @@ set clock_root_cells       u_clk_ctrl.u_core_mux.*
 set part_gate_cells        u_clk_ctrl.g_part*%d*.u_gate.*
 set part_clock_pin         clk
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
+# Stage registers placed beside partition p, as the clock gates are
+set gate_stage_cells       clk_en_stage*%d*
+set ready_port             xb%d_ready
+set port_stage_cells       {port_iso_stage*%d* u_rst_ctrl.g_port*%d*.u_port_sync.sync_*}
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     24
 set clock_cluster_diameter 60
+# Buffers that delay the clk_axi tree to the core registers
+set axi_clock_port         clk_axi
+set pad_buffer             BUFx4_ASAP7_75t_L
+set pad_limit              30
+set pad_step               20
 set hold_margin            0
 
 # ---------------------------------------------------------------------------

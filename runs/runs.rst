@@ -151,3 +151,23 @@ area in um2 without macros unless stated.
      - not routed
      - 73%
      - record 13
+   * - 14
+     - wcb_top
+     - global route, committed flow on the routed partition's views
+     - -583.6
+     - -268,012
+     - -6.2
+     - 8,117 congested gcells
+     - not routed
+     - 76%
+     - record 14
+   * - 15
+     - wcb_top
+     - global route, pair merge, taller band, placed port stages, clock delays
+     - -118.1
+     - -29,951
+     - -36.1
+     - 1,271 congested gcells
+     - not routed
+     - 71%
+     - record 14
