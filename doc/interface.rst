@@ -240,7 +240,7 @@ Step   Cycle           Event
 5                      The chip switches VDD_WCB off and pm_rail_good falls
 6                      The synchronized pm_rail_good is low, and the state becomes OFF
 7                      The chip lowers pm_sleep_req, switches the rail on, and pm_rail_good rises
-8      w               The synchronized pm_rail_good is high with pm_sleep_req low. The state becomes WAKE, pm_off_req falls and the partition clocks run with reset held
+8      w               The synchronized pm_rail_good is high with pm_sleep_req low. The state becomes WAKE, pm_off_req falls, and the partition clocks run from w+1 with reset held
 9      w+16            Partition reset is released
 10     w+20            Isolation is removed, pm_awake rises and the state becomes AWAKE
 =====  ==============  ==========================================================

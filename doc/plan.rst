@@ -566,18 +566,25 @@ placement.
 8.4 Die size
 ------------
 
-The row holds four partitions and three channels beside the west column:
+The row holds four partitions and three channels beside the west column.
+The planning figure was
 
-  45 + 4 x 161 + 3 x 12 = 725 um.
+  45 + 4 x 161 + 3 x 12 = 725 um,
 
-The height is the south strip, the partition, the channel and the north band:
+and the placed partition of 172.8 um gives a row and die of 770.8 um. The
+height is the south strip, the partition, the channel and the north band. The
+north band is sized by the beat wires, not by the top's cells. The beats of
+partitions 0 and 1 (about 716 wires before they merge) must pass the west
+edge of the FIFO row, and a 38 um band gives about 624 horizontal tracks
+after a 25% routing derate. A band of 190 rows (51.3 um) gives about 1,100,
+which leaves a 1.5 times margin. With the partition of 207.4 um the die is
 
-  8 + 187 + 9 + 38 = 242 um,
+  770.8 x 268.9 um,
 
-which gives 3.0:1. The north band holds the six FIFO files (8.36 x 28.00 um
-each) in a row of about 60 um with halos. The top's 28,000 cells and 1,405 um2
-of macros use a small part of the about 55,000 um2 outside the partitions,
-because the row, not the top, sets the die.
+which gives 2.87:1. The north band holds the six FIFO files (8.36 x 28.00 um
+each) in a row near its north edge. The top's logic uses a small part of the
+area outside the partitions, because the row sets the width and the beat
+wires set the height.
 
 8.5 Routing layers and M6 bands
 -------------------------------
