@@ -182,6 +182,13 @@ module wcb_tb;
   int unsigned xb_accepted [4];
   int unsigned write_id;
 
+  // Ports that offer a new write in every cycle
+  bit          xb_stream [4];
+  int          stream_line [4];
+  bit          transfers_barred;
+  bit          flush_repeat;
+  bit          flush_repeating;
+
   // Receiver credits
   typedef enum int {CREDIT_FREE, CREDIT_HOLD, CREDIT_TRICKLE} credit_mode_t;
   credit_mode_t credit_mode;
@@ -207,9 +214,9 @@ module wcb_tb;
 
   // Expected line order on the upward port
   bit           order_on;
-  bit [32:0]    order_tag [$];
-  longint       order_earliest [$];
-  longint       order_latest [$];
+  bit [32:0]    order_tag [4][$];
+  longint       order_earliest [4][$];
+  longint       order_latest [4][$];
 
   // Expected error counts
   int unsigned  expected_corr;
@@ -342,6 +349,31 @@ module wcb_tb;
     xb_queue[port].push_back(w);
   endfunction
 
+  // A streaming port writes random bytes over its own pool of 16 lines.
+  function automatic void push_stream_write(int port);
+    bit [31:0] be;
+    int        line;
+    int        sector;
+    be     = rand_be();
+    line   = stream_line[port] + int'(rand_below(16));
+    sector = int'(rand_below(4));
+    push_write(port, sector_addr(port, line, sector), be);
+  endfunction
+
+  function automatic void stream_on(int first_line);
+    for (int p = 0; p < 4; p++) begin
+      stream_line[p] = first_line;
+      xb_idle_pct[p] = 0;
+      xb_stream[p]   = 1;
+    end
+  endfunction
+
+  // A write already offered stays valid until it is taken.
+  function automatic void stream_off();
+    for (int p = 0; p < 4; p++)
+      xb_stream[p] = 0;
+  endfunction
+
   function automatic bit ports_empty();
     for (int p = 0; p < 4; p++)
       if (xb_queue[p].size() != 0 || xb_busy[p])
@@ -393,6 +425,8 @@ module wcb_tb;
   // ------------------------------------------------------------------------
   task automatic drive_ports();
     for (int p = 0; p < 4; p++) begin
+      if (xb_stream[p] && !xb_busy[p] && xb_queue[p].size() == 0)
+        push_stream_write(p);
       if (!xb_busy[p] && xb_queue[p].size() != 0 && rst_core_n && !test_mode) begin
         if (xb_idle_pct[p] == 0 || rand_below(100) >= xb_idle_pct[p]) begin
           xb_current[p] = xb_queue[p].pop_front();
@@ -413,6 +447,9 @@ module wcb_tb;
       if (!checks_on || test_mode)
         continue;
       if (xb_valid[p] && xb_ready[p] === 1'b1) begin
+        // No port takes a write from pm_off_req until pm_awake is back
+        if (pm_off_req === 1'b1 || (transfers_barred && pm_awake !== 1'b1))
+          fail($sformatf("port %0d transfer between pm_off_req and the next power-on", p));
         write_id++;
         sb.write(p, xb_current[p].addr, xb_current[p].data, xb_current[p].be,
                  xb_current[p].poison, write_id);
@@ -481,31 +518,56 @@ module wcb_tb;
       check_order(up_addr[34:2]);
   endtask
 
-  // Lines named in the order queue must leave in that order, each within
-  // its own window of cycles.
+  // Lines named in a port's order queue must leave in that order, each
+  // within its own window of cycles. The port is read from address bits
+  // [39:32], where line_addr puts it.
   function automatic void check_order(bit [32:0] tag);
-    if (order_tag.size() == 0) begin
+    int port;
+    port = int'(tag[32:25]) - 'h90;
+    if (port < 0 || port > 3) begin
+      fail($sformatf("line %h belongs to no port", tag));
+      return;
+    end
+    if (order_tag[port].size() == 0) begin
       fail($sformatf("line %h left after the expected order was complete", tag));
       return;
     end
-    if (tag != order_tag[0])
-      fail($sformatf("line %h left where line %h was expected", tag, order_tag[0]));
-    else if (cycle < order_earliest[0])
+    if (tag != order_tag[port][0])
+      fail($sformatf("line %h left where line %h was expected", tag, order_tag[port][0]));
+    else if (cycle < order_earliest[port][0])
       fail($sformatf("line %h left in cycle %0d, expected from cycle %0d", tag, cycle,
-                     order_earliest[0]));
-    else if (cycle > order_latest[0])
+                     order_earliest[port][0]));
+    else if (cycle > order_latest[port][0])
       fail($sformatf("line %h left in cycle %0d, expected by cycle %0d", tag, cycle,
-                     order_latest[0]));
-    void'(order_tag.pop_front());
-    void'(order_earliest.pop_front());
-    void'(order_latest.pop_front());
+                     order_latest[port][0]));
+    void'(order_tag[port].pop_front());
+    void'(order_earliest[port].pop_front());
+    void'(order_latest[port].pop_front());
   endfunction
 
   function automatic void expect_line(bit [39:0] addr, longint earliest = 0,
                                       longint latest = 64'h7fff_ffff_ffff_ffff);
-    order_tag.push_back(addr[39:7]);
-    order_earliest.push_back(earliest);
-    order_latest.push_back(latest);
+    int port;
+    port = int'(addr[39:32]) - 'h90;
+    order_tag[port].push_back(addr[39:7]);
+    order_earliest[port].push_back(earliest);
+    order_latest[port].push_back(latest);
+  endfunction
+
+  function automatic int unsigned order_left();
+    int unsigned count;
+    count = 0;
+    for (int p = 0; p < 4; p++)
+      count += order_tag[p].size();
+    return count;
+  endfunction
+
+  function automatic void clear_order();
+    for (int p = 0; p < 4; p++) begin
+      order_tag[p].delete();
+      order_earliest[p].delete();
+      order_latest[p].delete();
+    end
   endfunction
 
   task automatic sample_credit();
@@ -723,9 +785,7 @@ module wcb_tb;
     for (int p = 0; p < 4; p++)
       xb_busy[p] = 0;
     order_on = 0;
-    order_tag.delete();
-    order_earliest.delete();
-    order_latest.delete();
+    clear_order();
   endfunction
 
   function automatic void apply_axi_reset();
@@ -748,6 +808,10 @@ module wcb_tb;
   task automatic check_power();
     if (!checks_on)
       return;
+    if (pm_off_req === 1'b1)
+      transfers_barred = 1;
+    else if (pm_awake === 1'b1)
+      transfers_barred = 0;
     if (pm_off_req === 1'b1 && !off_req_seen) begin
       off_req_seen           = 1;
       rail_low_since_off_req = 0;
@@ -865,6 +929,14 @@ module wcb_tb;
 
   task automatic flush_command();
     axi_write(REG_CTRL, {29'd0, 1'b1, shadow_line_poison, shadow_enable});
+  endtask
+
+  // Flush commands back to back until flush_repeat falls
+  task automatic repeat_flush();
+    flush_repeating = 1;
+    while (flush_repeat)
+      flush_command();
+    flush_repeating = 0;
   endtask
 
   task automatic wait_ports(int limit = 4000);
@@ -1032,6 +1104,13 @@ module wcb_tb;
     off_req_seen        = 0;
     off_req_rises       = 0;
     rail_low_since_off_req = 0;
+    transfers_barred    = 0;
+    flush_repeat        = 0;
+    flush_repeating     = 0;
+    for (int p = 0; p < 4; p++) begin
+      xb_stream[p]   = 0;
+      stream_line[p] = 0;
+    end
     wr_request          = 0;
     wr_aw_done          = 0;
     wr_w_done           = 0;
@@ -1047,9 +1126,7 @@ module wcb_tb;
     axi_r_hold          = 0;
     scan_clock_run      = 0;
     order_on            = 0;
-    order_tag.delete();
-    order_earliest.delete();
-    order_latest.delete();
+    clear_order();
     expected_corr       = 0;
     expected_uncorr     = 0;
     wcb_tb_mem_pkg::flip_armed = 0;
@@ -1289,6 +1366,80 @@ module wcb_tb;
     wait_out();
     push_random(200, 24, 200);
     wait_ports();
+
+    // A command completing within 4 cycles after rst_core_n rises may be
+    // dropped, and from the fifth cycle on it must be taken. A taken
+    // MBIST_START shows as MBIST.BUSY until its run ends. A FLUSH finds the
+    // partitions isolated, so nothing at the ports shows whether it was
+    // taken. Its drain flag is reported and must be gone once awake.
+    phase("TR-6: FLUSH and MBIST_START in each of cycles 0 to 6 after a core reset");
+    for (int command = 0; command < 2; command++)
+      for (int offset = 0; offset <= 6; offset++) begin
+        longint    rise;
+        longint    handshake;
+        bit [31:0] status;
+        bit        taken;
+        command_after_reset(command == 0 ? 32'h5 : 32'h9, offset, rise, handshake, status);
+        if (command == 0) begin
+          wait_awake(200);
+          step(4);
+          $display("reset_core: FLUSH %0d cycles after the rise, drain flag %0d two cycles later",
+                   handshake - rise, status[12]);
+          expect_reg(REG_STATUS, 32'h0, 32'h0000_1000);
+          if (beats_since_reset != 0)
+            fail("beats sent after a FLUSH written in a core reset");
+        end
+        else begin
+          axi_read(REG_MBIST, value);
+          taken = value[2];
+          $display("reset_core: MBIST_START %0d cycles after the rise %0s", handshake - rise,
+                   taken ? "taken" : "dropped");
+          if (!taken && handshake - rise >= 5)
+            fail($sformatf("MBIST_START completing %0d cycles after the core reset rose was dropped",
+                           handshake - rise));
+          if (offset == 6) begin
+            wait_mbist_done(3000);
+            expect_reg(REG_MBIST, 32'h1, 32'h1f7);
+          end
+        end
+      end
+    push_random(50, 24, 300);
+    wait_ports();
+  endtask
+
+  // rst_core_n rises in cycle rise and a write of value to CTRL completes its
+  // W handshake in cycle rise + offset. Handshakes complete only in cycles in
+  // which clk_axi is low (the even cycles), so the rise is placed to suit.
+  // The STATUS read is taken two cycles after the handshake, where a FLUSH
+  // that was taken has its drain flag up.
+  task automatic command_after_reset(bit [31:0] value, int offset, output longint rise,
+                                     output longint handshake, output bit [31:0] status);
+    rst_core_n = 1'b0;
+    step(10);
+    rise = cycle + 3;
+    if ((rise + offset) % 2 != 0)
+      rise++;
+    fork
+      begin
+        while (cycle < rise + offset - 2)
+          step();
+        axi_write(REG_CTRL, value);
+      end
+      begin
+        while (cycle < rise + offset)
+          step();
+        axi_read(REG_STATUS, status);
+      end
+      begin
+        while (cycle < rise)
+          step();
+        rst_core_n = 1'b1;
+      end
+    join
+    handshake = wr_done_cycle;
+    if (handshake != rise + offset)
+      fail($sformatf("CTRL write completed %0d cycles after the reset rose, intended %0d",
+                     handshake - rise, offset));
   endtask
 
   // ------------------------------------------------------------------------
@@ -1358,7 +1509,10 @@ module wcb_tb;
 
   // The first write to a sector stores its data unchanged when every byte is
   // enabled, so that word is the one the macro model is told to corrupt.
-  task automatic ecc_case(int port, int sector, bit on_merge, bit double_error, int index);
+  // overwrite 1 makes the merge enable every byte of the faulty half, and
+  // overwrite 2 every byte of the sector.
+  task automatic ecc_case(int port, int sector, bit on_merge, bit double_error, int index,
+                          int overwrite = 0);
     bit [39:0]   addr;
     bit [255:0]  data;
     bit [31:0]   be;
@@ -1381,8 +1535,14 @@ module wcb_tb;
     wait_injection(port, sector, count);
 
     if (on_merge) begin
-      be = rand32() & rand32() & ~(32'hffff << (16 * half));
-      be |= 32'h1 << (16 * half + int'(rand_below(16)));
+      case (overwrite)
+        1:       be = (32'hffff << (16 * half)) | (rand32() & ~(32'hffff << (16 * half)));
+        2:       be = '1;
+        default: begin
+          be = rand32() & rand32() & ~(32'hffff << (16 * half));
+          be |= 32'h1 << (16 * half + int'(rand_below(16)));
+        end
+      endcase
       if (double_error)
         sb.mark_ecc_poison(addr, half, be);
       push_write(port, addr, be);
@@ -1453,6 +1613,44 @@ module wcb_tb;
         ecc_case(0, s, kind[0], kind[1], 4 * s + kind);
     for (int p = 1; p < 4; p++)
       ecc_case(p, p, 1, 0, 16 + p);
+
+    // A merge that overwrites the whole faulty half still reads the sector,
+    // and the read counts once whatever its byte enables.
+    phase("TR-7: merges enabling the whole faulty half or the whole sector");
+    for (int s = 0; s < 4; s++)
+      for (int kind = 0; kind < 4; kind++)
+        ecc_case(0, s, 1, kind[0], 150 + 4 * s + kind, kind[1] ? 2 : 1);
+
+    // Each decoder corrects a data bit only through that bit's own column
+    // match, so every data bit is corrected once in both halves of every lane
+    // of every partition. The line holds the corrected word and each flush
+    // read counts one event.
+    phase("A single-bit error on every data bit of every decoder");
+    for (int p = 0; p < 4; p++)
+      for (int b = 0; b < 128; b++)
+        for (int s = 0; s < 4; s++) begin
+          bit [255:0] data;
+          longint     start;
+          addr  = sector_addr(p, 400 + b, s);
+          data  = sb.make_data(addr);
+          count = wcb_tb_mem_pkg::flip_count;
+          wcb_tb_mem_pkg::flip_mask  = (256'd1 << b) | (256'd1 << (128 + b));
+          wcb_tb_mem_pkg::flip_match = data;
+          wcb_tb_mem_pkg::flip_armed = 1;
+          push_write_data(p, addr, data, '1);
+          start = cycle;
+          while (wcb_tb_mem_pkg::flip_count == count && cycle - start < 100)
+            step();
+          if (wcb_tb_mem_pkg::flip_count != count + 1) begin
+            fail($sformatf("no write took the flip of bit %0d, port %0d sector %0d", b, p, s));
+            wcb_tb_mem_pkg::flip_armed = 0;
+          end
+          else
+            expected_corr++;
+        end
+    drain(2000);
+    expect_reg(REG_ECC_CORR, expected_corr);
+    expect_reg(REG_ECC_UNCORR, expected_uncorr);
 
     phase("Corrected read replaced by a forwarded result");
     ecc_forwarded_case(0, 0, 30);
@@ -1686,6 +1884,137 @@ module wcb_tb;
     end
   end
 
+  // A write left in a partition when the rail goes off is lost. Whatever is
+  // still pending once pm_off_req has risen must therefore come out of the
+  // FIFO while the partitions are off.
+  task automatic off_and_on(string name);
+    longint start;
+    wait_off_req(1000);
+    wait_rail(0, 100);
+    start = cycle;
+    while ((sb.pending_total != 0 || line_open_at_port) && cycle - start < 200)
+      step();
+    // Lost bytes are forgotten once reported, so that every case is judged
+    // on its own.
+    if (sb.pending_total != 0) begin
+      fail($sformatf("%s: %0d accepted bytes never went upward", name, sb.pending_total));
+      sb.drop_all();
+      line_open_at_port = 0;
+    end
+    step(6);
+    pm_sleep_req = 1'b0;
+    wait_rail(1, 100);
+  endtask
+
+  // pm_off_req falls in the first cycle of WAKE.
+  task automatic wait_wake(output longint wake);
+    longint start;
+    start = cycle;
+    while (pm_off_req === 1'b1 && cycle - start < 300)
+      step();
+    if (pm_off_req === 1'b1)
+      fail("pm_off_req still high 300 cycles after the rail came back");
+    wake = cycle;
+  endtask
+
+  // In every case below the hold at the partitions drops for a cycle or two
+  // just before a drain, while the partitions still report the idle of the
+  // earlier hold. A write taken in that gap must not be left behind.
+  task automatic power_under_traffic();
+    longint      wake;
+    longint      start;
+    longint      last_out;
+    longint      drop;
+    int unsigned in_drain;
+
+    phase("TR-1: every port offers a write in every cycle");
+    switch_off_delay = 2;
+    switch_on_delay  = 3;
+    stream_on(700);
+    step(80);
+    pm_sleep_req = 1'b1;
+    off_and_on("off under traffic");
+
+    phase("TR-1a: sleep request raised 1 to 5 cycles before WAKE ends");
+    for (int k = 0; k < 5; k++) begin
+      wait_wake(wake);
+      while (cycle < wake + 19 - k)
+        step();
+      pm_sleep_req = 1'b1;
+      while (cycle < wake + 19)
+        step();
+      if (pm_awake !== 1'b0)
+        fail("pm_awake high before cycle 20 of WAKE");
+      step();
+      if (pm_awake !== 1'b1)
+        fail("pm_awake not high in cycle 20 of WAKE");
+      off_and_on($sformatf("TR-1a, request %0d cycles before AWAKE", k + 1));
+    end
+    wait_wake(wake);
+    wait_awake();
+
+    // The drain ends when the last accepted write has gone upward. The
+    // request is dropped for one cycle from there on, while the controller
+    // is still in DRAIN or has just isolated.
+    phase("TR-1b: sleep request dropped for one cycle as the drain ends");
+    in_drain = 0;
+    for (int k = 0; k < 5; k++) begin
+      step(60);
+      pm_sleep_req = 1'b1;
+      step(6);
+      start = cycle;
+      while ((sb.pending_total != 0 || line_open_at_port) && cycle - start < 600)
+        step();
+      last_out = cycle;
+      while (cycle < last_out + k)
+        step();
+      drop = cycle;
+      pm_sleep_req = 1'b0;
+      step();
+      pm_sleep_req = 1'b1;
+      step();
+      if (pm_awake === 1'b1)
+        in_drain++;
+      $display("power: TR-1b drop %0d cycles after the last beat, pm_awake %b after it",
+               drop - last_out, pm_awake);
+      off_and_on($sformatf("TR-1b, drop %0d cycles after the last beat", drop - last_out));
+      wait_wake(wake);
+      wait_awake();
+    end
+    $display("power: TR-1b %0d of 5 drops fell in DRAIN", in_drain);
+
+    // Both outcomes must occur, or the sweep has missed the end of the drain.
+    if (in_drain == 0 || in_drain == 5)
+      fail($sformatf("TR-1b: %0d of 5 drops fell in DRAIN, expected some before and some after isolation",
+                     in_drain));
+
+    // A request in the handshake cycle starts the drain one cycle after the
+    // ENABLE hold has left the partitions, which is the narrowest gap.
+    phase("TR-1c: CTRL.ENABLE set, sleep request 0 to 4 cycles after its W handshake");
+    for (int k = 0; k < 5; k++) begin
+      step(60);
+      set_ctrl(0, 0);
+      flush_command();
+      wait_out(600);
+      step(10);
+      fork
+        set_ctrl(1, 0);
+        begin
+          do
+            step();
+          while (!(wr_aw_done && wr_w_done));
+          step(k);
+          pm_sleep_req = 1'b1;
+        end
+      join
+      off_and_on($sformatf("TR-1c, request %0d cycles after ENABLE", k));
+      wait_wake(wake);
+      wait_awake();
+    end
+    stream_off();
+    wait_ports();
+  endtask
+
   task automatic test_power();
     int unsigned rises;
     int unsigned withdrawn;
@@ -1891,6 +2220,8 @@ module wcb_tb;
     wait_awake();
     step(4);
 
+    power_under_traffic();
+
     phase("Workload after an off-on cycle");
     power_cycle(5, 5);
     run_workload(16, 600);
@@ -1970,6 +2301,26 @@ module wcb_tb;
     if (mbist_fail !== 1'b1 || value[2:0] !== 3'b011 || value[8] !== 1'b0 ||
         $countones(value[7:4]) != 1)
       fail($sformatf("MBIST register %h after one planted check-bit fault", value));
+
+    // Address 63 of every macro holds line data before the run, so a
+    // sequencer that skips addresses reads data it never wrote.
+    phase("Every entry of every partition written before a run");
+    axi_write(REG_AGE_LIMIT, 0);
+    axi_write(REG_HIGH_WATER, 127);
+    for (int e = 0; e < 64; e++)
+      for (int s = 0; s < 4; s++)
+        for (int p = 0; p < 4; p++)
+          push_write(p, sector_addr(p, 900 + e, s), 32'hffff_fffe);
+    wait_ports();
+    step(10);
+    expect_reg(REG_OCCUPANCY, 32'h4040_4040);
+    drain();
+    axi_write(REG_AGE_LIMIT, 64);
+    axi_write(REG_HIGH_WATER, 48);
+    run_mbist_command();
+    axi_read(REG_MBIST, value);
+    if (mbist_fail !== 1'b0 || value[2:0] !== 3'b001 || value[8:4] !== 5'd0)
+      fail($sformatf("MBIST register %h after a clean run over written macros", value));
 
     phase("From the pin in mid-traffic");
     push_random(300, 16, 0);
@@ -2127,6 +2478,27 @@ module wcb_tb;
       end
     drain();
 
+    // A lane merges one write every two cycles, so a burst to one sector
+    // leaves several merges of one entry and sector pending at once. Every
+    // entry and sector gets a burst, no sector fills, and the flushed
+    // entries must all be released.
+    phase("Bursts of five writes to every sector of every entry, every partition");
+    axi_write(REG_HIGH_WATER, 127);
+    for (int e = 0; e < 64; e++)
+      for (int s = 0; s < 4; s++)
+        for (int n = 0; n < 5; n++)
+          for (int p = 0; p < 4; p++) begin
+            be = rand_be() & 32'h7fff_fffe;
+            push_write(p, sector_addr(p, 1700 + e, s), be == 0 ? 32'h2 : be);
+          end
+    wait_ports();
+    step(10);
+    expect_reg(REG_OCCUPANCY, 32'h4040_4040);
+    drain();
+    expect_reg(REG_OCCUPANCY, 32'h0);
+    expect_reg(REG_STATUS, 32'h0, 32'h0000_1000);
+    axi_write(REG_HIGH_WATER, 48);
+
     phase("Four full-sector writes flush without age or high water");
     for (int s = 0; s < 4; s++) begin
       push_write(0, sector_addr(0, 200, s), '1);
@@ -2210,11 +2582,9 @@ module wcb_tb;
     flush_command();
     wait_out();
     order_on = 0;
-    if (order_tag.size() != 0)
-      fail($sformatf("%0d lines of the drain order never left", order_tag.size()));
-    order_tag.delete();
-    order_earliest.delete();
-    order_latest.delete();
+    if (order_left() != 0)
+      fail($sformatf("%0d lines of the drain order never left", order_left()));
+    clear_order();
 
     // Every entry holds a line with one partial sector, which is a different
     // sector in each pass, so no line may be offered.
@@ -2232,6 +2602,93 @@ module wcb_tb;
                        pass));
       drain();
     end
+
+    // Each group of four entries is refilled on consecutive visits 24 cycles
+    // apart, so the nodes of the age tournament compare ages one or two
+    // ticks apart. Passes 0 and 1 refill a group so that the upper pair holds the
+    // older entry and passes 2 and 3 so that the lower pair does, and within
+    // each pair the other way round. Odd passes start the drain two ticks
+    // later, which moves every age at a comparison by two.
+    phase("Drain order of entries refilled 24 cycles apart, every partition");
+    for (int pass = 0; pass < 4; pass++) begin
+      int        base;
+      int        entry;
+      int        inner [4];
+      base  = 1300 + 128 * pass;
+      inner = pass < 2 ? '{2, 0, 3, 1} : '{1, 3, 0, 2};
+      for (int e = 0; e < 64; e++)
+        for (int k = 0; k < 4; k++)
+          for (int p = 0; p < 4; p++)
+            push_write(p, sector_addr(p, base + e, k), k == e % 4 ? 32'h0000_0ff0 : '1);
+      wait_ports();
+      step(10);
+      expect_reg(REG_OCCUPANCY, 32'h4040_4040);
+      // The refill write waits at the input until the flushed entry is
+      // released, so it takes that entry.
+      for (int visit = 0; visit < 64; visit++) begin
+        entry = 4 * ((5 * (visit / 4) + 3) % 16) + inner[visit % 4];
+        for (int p = 0; p < 4; p++) begin
+          push_write(p, sector_addr(p, base + entry, entry % 4), '1);
+          push_write(p, sector_addr(p, base + 64 + entry, (entry + 1) % 4), 32'h00ff_0000);
+          expect_line(line_addr(p, base + 64 + entry));
+        end
+        step(24);
+      end
+      wait_ports();
+      step(60);
+      for (int e = 0; e < 64; e++)
+        for (int p = 0; p < 4; p++)
+          if (sb.pending_in_line(line_addr(p, base + e) >> 7) != 0)
+            fail($sformatf("full line in entry %0d of port %0d not flushed", e, p));
+      step(32 * (pass % 2));
+      order_on = 1;
+      flush_command();
+      wait_out();
+      order_on = 0;
+      if (order_left() != 0)
+        fail($sformatf("%0d lines of the drain order never left", order_left()));
+      clear_order();
+    end
+
+    // The flush read of a line whose first write is still in its lane must
+    // wait for that write, or it reads the word that the entry's previous
+    // line left in the macro. Back-to-back flush commands bring the grant
+    // within a few cycles of the allocation. Each write is placed in every
+    // cycle of the command period, which gives both lane parities, and a
+    // second write follows 1 to 4 cycles later in the same or the next sector.
+    phase("TR-2: first write into an empty partition under repeated flush commands");
+    flush_repeat = 1;
+    fork
+      repeat_flush();
+    join_none
+    line = 1100;
+    for (int s = 0; s < 4; s++)
+      for (int extra = 0; extra < 9; extra++)
+        for (int offset = 0; offset < 4; offset++) begin
+          x_addr = sector_addr(0, line, s);
+          y_addr = sector_addr(0, line, extra > 4 ? (s + 1) % 4 : s);
+          start  = cycle;
+          while (cycle - wr_done_cycle != offset && cycle - start < 20)
+            step();
+          if (cycle - wr_done_cycle != offset)
+            fail($sformatf("TR-2: no flush command %0d cycles back", offset));
+          push_write(0, x_addr, rand_be());
+          if (extra > 0) begin
+            step(1 + (extra - 1) % 4);
+            push_write(0, y_addr, rand_be());
+          end
+          wait_ports();
+          start = cycle;
+          while (sb.pending_in_line(x_addr[39:7]) != 0 && cycle - start < 100)
+            step();
+          if (sb.pending_in_line(x_addr[39:7]) != 0)
+            fail($sformatf("TR-2: line in sector %0d, offset %0d, second write %0d not sent",
+                           s, offset, extra));
+          line++;
+        end
+    flush_repeat = 0;
+    while (flush_repeating)
+      step();
     axi_write(REG_HIGH_WATER, 48);
   endtask
 
@@ -2368,11 +2825,9 @@ module wcb_tb;
     wait_ports();
     wait_out();
     order_on = 0;
-    if (order_tag.size() != 0)
-      fail($sformatf("%0d aged lines never left", order_tag.size()));
-    order_tag.delete();
-    order_earliest.delete();
-    order_latest.delete();
+    if (order_left() != 0)
+      fail($sformatf("%0d aged lines never left", order_left()));
+    clear_order();
     axi_write(REG_AGE_LIMIT, 0);
     axi_write(REG_HIGH_WATER, 48);
 
