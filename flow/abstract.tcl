@@ -8,7 +8,7 @@
 # otherwise be counted into every arc.
 set corners [list $::env(CORNER)]
 source flow/load.tcl
-set source_stage place
+set source_stage eco
 if {[info exists ::env(ABSTRACT_STAGE)]} {
   set source_stage $::env(ABSTRACT_STAGE)
 }
@@ -24,10 +24,26 @@ read_sdc $sdc_file
 source $platform/setRC.tcl
 if {$source_stage ne "place"} {
   set_propagated_clock [all_clocks]
-  set_wire_rc -clock -layer $clock_wire_layer
 }
-estimate_parasitics -placement
 
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+# A routed stage leaves its extraction beside the database. Earlier stages
+# are estimated from the placement.
+set spef $out_dir/$source_stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  if {$source_stage ne "place"} {
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
 write_timing_model -corner $::env(CORNER) -library_name ${design}_$::env(CORNER) \
   $out_dir/${design}_$::env(CORNER).lib
 if {$::env(CORNER) eq "slow"} {

@@ -40,6 +40,12 @@ write_db      $out_dir/final.odb
 write_def     $out_dir/final.def
 write_verilog $out_dir/final.v
 
+# The timer sees the extraction only once it is read back from SPEF, and each
+# corner reads the file for itself.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/final.spef
+}
 set report $out_dir/final.rpt
 source flow/report.tcl

@@ -13,12 +13,14 @@ FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/bands.tcl flow/scan_swap.tcl \
                      $(wildcard flow/macros_*.tcl flow/grid_*.tcl flow/pins_*.tcl)
 REPORT_SCRIPTS    := flow/report.tcl flow/slvt_limit.tcl flow/output_aim.tcl
 
-# The partition's timing views are written from this stage.
-ABSTRACT_STAGE ?= cts
+# The partition's timing views are written from this stage. The clock tree
+# stage lets the top start early, but its insertion delay differs from the
+# routed partition's.
+ABSTRACT_STAGE ?= eco
 
 # Stage databases are kept although make reaches most of them only through
 # pattern rules, which would otherwise delete them as intermediate files.
-.PRECIOUS: $(foreach stage,floorplan place cts route final,$(BUILD)/%/$(stage).odb) \
+.PRECIOUS: $(foreach stage,floorplan place cts route final eco,$(BUILD)/%/$(stage).odb) \
            $(PART)/wcb_part_%.lib
 
 # ----------------------------------------------------------------------------
@@ -46,7 +48,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb \
 	LEVEL=$* $(PNR) flow/place.tcl
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb \
-                    $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/cts.tcl)
+                    $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/cts.tcl $(wildcard flow/tree_*.tcl))
 	LEVEL=$* $(PNR) flow/cts.tcl
 
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb \
@@ -112,3 +114,26 @@ floorplan-check-case: $(PART)/place.odb
 	  $(PNR) checks/floorplan_check.tcl
 
 .PHONY: abstract cts route final floorplan-check floorplan-check-case
+
+# ----------------------------------------------------------------------------
+# Timing repair and GDS
+# ----------------------------------------------------------------------------
+# The repair round on the routed partition writes eco.odb with its DEF,
+# netlist, SPEF and report. Sign-off reads its DEF and GDS.
+PYTHON_EXE ?= python3
+
+$(BUILD)/%/eco.odb: $(BUILD)/%/final.odb \
+                    $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/eco.tcl)
+	LEVEL=$* $(PNR) flow/eco.tcl
+
+$(BUILD)/%/eco.gds: $(BUILD)/%/eco.odb $(call stamps,flow/gds.py)
+	LEVEL=$* STAGE=eco $(PYTHON_EXE) flow/gds.py
+
+$(BUILD)/%/eco.png: $(BUILD)/%/eco.odb $(call stamps,flow/image.tcl)
+	$(call PICTURE,$*,eco)
+
+eco: $(PART)/eco.png
+
+gds: $(PART)/eco.gds
+
+.PHONY: eco gds

@@ -1,0 +1,198 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed, extracted layout
+# ============================================================================
+
+set corners {slow fast}
+source flow/load.tcl
+read_db $out_dir/final.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source_layout_hook eco
+
+lassign [slvt_census] logic_count slvt_names
+if {[llength $slvt_names] >= floor($slvt_aim * $logic_count)} {
+  set_dont_use *_ASAP7_75t_SL
+}
+
+# Each corner reads the extraction for itself, or fast-corner hold comes out
+# a few picoseconds off.
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/final.spef
+}
+
+# ---------------------------------------------------------------------------
+# Cells and nets as routed
+# ---------------------------------------------------------------------------
+remove_fillers
+set block [ord::get_db_block]
+set routed_cells {}
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set routed_nets {}
+foreach net [$block getNets] {
+  dict set routed_nets [$net getName] [llength [$net getITerms]]
+}
+
+# ---------------------------------------------------------------------------
+# Setup and hold repair
+# ---------------------------------------------------------------------------
+# Sign-off extracts again with its own tool and reads hold a few picoseconds
+# worse in flat timing, so both margins are kept above the stages' own.
+set eco_setup_margin 10
+set eco_hold_margin  10
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# In shift and capture every input may change right at the mean clock
+# arrival, 20 ps earlier than in functional mode, so hold is repaired to
+# that. The functional constraints are read again for the reports.
+set test_inputs [all_inputs]
+foreach port [get_ports {clk test_mode scan_en}] {
+  set test_inputs [delete_from_list $test_inputs $port]
+}
+set_input_delay {*}[at_mean_arrival [get_name [lindex [all_clocks] 0]]] -min 0 $test_inputs
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Hold repair can leave a few ends short, and each of those gets a buffer of
+# its own in front of its pin.
+set hold_buffer BUFx2_ASAP7_75t_L
+set short_ends {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path endpoint]]
+  if {[string first / $pin] >= 0} {
+    lappend short_ends $pin
+  }
+}
+foreach pin [lsort -unique $short_ends] {
+  insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+}
+puts "eco: [llength [lsort -unique $short_ends]] ends buffered after hold repair"
+
+# Case analysis holds scan_en and test_mode constant, and the timer then
+# gives their trees no slew, although sign-off holds them to the slew limit.
+# The constants are lifted while the design is repaired.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set eco_slew_margin 10
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+
+# The repair estimates the wires of these trees, and its estimate of their
+# longest nets falls short of the extraction. The buffer or inverter that
+# drives scan enable pins whose slew passes the aim is made an x8.
+set slew_aim 280
+set strengthened 0
+set seen_nets {}
+foreach pin [get_pins */SE] {
+  set net [get_nets -of_objects $pin]
+  if {[dict exists $seen_nets [get_full_name $net]]} {
+    continue
+  }
+  dict set seen_nets [get_full_name $net] 1
+  set worst 0
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {$worst <= $slew_aim || [llength $driver] != 1} {
+    continue
+  }
+  set cell   [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[regexp {^(BUF|INV)x([0-9]+)[a-z]*_(ASAP7_75t_\w+)$} $master -> kind drive suffix] && $drive < 8} {
+    replace_cell $cell ${kind}x8_$suffix
+    incr strengthened
+  }
+}
+puts "eco: $strengthened drivers of scan enable pins made x8"
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# ---------------------------------------------------------------------------
+# Legalization of the changed cells
+# ---------------------------------------------------------------------------
+# Unchanged cells are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed_cells $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------------------
+# Wires of the touched nets
+# ---------------------------------------------------------------------------
+# A net is touched when its pins changed or one of its cells is new, resized
+# or moved. Its old wires go, and the router draws it again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_cells $name] && \
+      [dict get $routed_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $routed_nets $name] || [dict get $routed_nets $name] != [llength [$net getITerms]]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets touched, [llength $locked] cells locked, $destroyed wires removed"
+global_route -end_incremental -allow_congestion
+
+# ---------------------------------------------------------------------------
+# Detailed routing and fill
+# ---------------------------------------------------------------------------
+set bottom [lindex [split $signal_layers -] 0]
+set top    [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $out_dir/eco_drc.rpt -bottom_routing_layer $bottom \
+  -top_routing_layer $top -droute_end_iter $route_end_iteration
+
+source flow/slvt_limit.tcl
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ---------------------------------------------------------------------------
+# Outputs and reports
+# ---------------------------------------------------------------------------
+write_db      $out_dir/eco.odb
+write_def     $out_dir/eco.def
+write_verilog $out_dir/eco.v
+
+# The timer sees the extraction only once it is read back from SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/eco.spef
+}
+set report $out_dir/eco.rpt
+source flow/report.tcl
