@@ -54,7 +54,7 @@ include protocol/model.mk
 # ----------------------------------------------------------------------------
 CI := $(BUILD)/ci
 
-.PHONY: ci-cases ci-function ci-flow ci-early ci-equiv ci-own
+.PHONY: ci-cases ci-function ci-function-part ci-function-top ci-flow ci-early ci-equiv ci-own
 ci: ci-cases ci-function ci-flow ci-early ci-equiv ci-own
 
 # Own checks on inputs that must fail
@@ -62,16 +62,22 @@ ci-cases: ir-maps-case
 	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_negative.rpt /dev/null
 	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_unparsed.rpt /dev/null
 
-# Lock, design, testbench and mutants at both levels
-ci-function:
-	signoff run signoff/wcb_part.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/wcb_part.function
-	signoff run signoff/wcb_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/wcb_top.function
+# Lock, design, testbench, coverage and mutants at both levels
+ci-function: ci-function-part ci-function-top
+ci-function-part:
+	signoff run signoff/wcb_part.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/wcb_part.function
+ci-function-top:
+	signoff run signoff/wcb_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/wcb_top.function
 
-# Full-size flow as far as it goes, held to the floorplan targets and to the
-# slack that signoff/pending lists
-ci-flow: place floorplan-check floorplan-check-case
-	python3 checks/slack_gate.py wcb_part place $(PART)/place.rpt signoff/pending
-	python3 checks/slack_gate.py wcb_top place $(TOP)/place.rpt signoff/pending
+# Full-size flow as far as each level goes: the partition through detailed
+# routing and its repair round, the top through global routing. Each stage
+# is held to the floorplan targets and to the slack that signoff/pending lists.
+PART_STAGES := place cts route final eco
+TOP_STAGES  := place cts route
+
+ci-flow: $(PART)/eco.odb $(TOP)/route.odb floorplan-check floorplan-check-case
+	for stage in $(PART_STAGES); do python3 checks/slack_gate.py wcb_part $$stage $(PART)/$$stage.rpt signoff/pending || exit 1; done
+	for stage in $(TOP_STAGES); do python3 checks/slack_gate.py wcb_top $$stage $(TOP)/$$stage.rpt signoff/pending || exit 1; done
 
 # Constraints and taps of each placed level
 ci-early: place
