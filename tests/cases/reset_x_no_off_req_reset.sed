@@ -1,4 +1,5 @@
 # ============================================================================
-# reset_x_no_off_req_reset.sed : power controller without the off request reset
+# reset_x_no_off_req_reset.sed : power controller without its pin resets
 # ============================================================================
-0,/^      off_req_q  <= 1'b0;$/{//d}
+/^      off_req_pin *<= 1'b0;$/d
+/^      awake_pin *<= 1'b0;$/d
