@@ -90,5 +90,21 @@ ci-equiv: equiv equiv-case
 # Scan shift, four-state reset, off state and UPF, each with its failing case
 ci-own: own-checks own-check-cases
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels from their last layouts through the sign-off command, then the
+# own scripts. Every step runs, and the target fails if any of them fails.
+SIGNOFF_OUT := $(BUILD)/signoff
+
+signoff: $(PART)/eco.gds abstract $(TOP)/route.odb
+	status=0; \
+	signoff run signoff/wcb_part.toml -j $(THREADS) --out $(SIGNOFF_OUT)/wcb_part || status=1; \
+	signoff run signoff/wcb_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/wcb_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) flat-timing FLAT_PART_OUT=$(SIGNOFF_OUT)/wcb_part FLAT_TOP_OUT=$(SIGNOFF_OUT)/wcb_top || status=1; \
+	$(MAKE) ir-maps IR_PART_OUT=$(SIGNOFF_OUT)/wcb_part IR_TOP_OUT=$(SIGNOFF_OUT)/wcb_top || status=1; \
+	exit $$status
+
 clean:
 	rm -rf $(BUILD)/*
