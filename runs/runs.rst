@@ -171,3 +171,23 @@ area in um2 without macros unless stated.
      - not routed
      - 71%
      - record 14
+   * - 16
+     - wcb_part
+     - repair round, whole sign-off run
+     - +7.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 21,158 (60%)
+     - record 16
+   * - 17
+     - wcb_top
+     - global route, rebuilt from the committed flow
+     - -74.6
+     - -732.4
+     - -3.0
+     - 2,088 tracks over
+     - not routed
+     - 72%
+     - record 16
