@@ -46,16 +46,99 @@ foreach net [$block getNets] {
 set eco_setup_margin 10
 set eco_hold_margin  10
 global_route -start_incremental
+
+# ---------------------------------------------------------------------------
+# Scan enable nets
+# ---------------------------------------------------------------------------
+# The scan enable trees are held constant in every mode but shift, so their
+# wires are estimated by the earlier repairs, and some extract longer. While
+# the timer still reads the extraction, the loads of a net whose slew passes
+# the aim that lie far from its driver get a buffer of their own at their
+# centre, one for each side of the driver.
+unset_case_analysis [get_ports scan_en]
+set slew_aim     280
+set split_reach  20
+set split_buffer BUFx4_ASAP7_75t_L
+proc cell_centre {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  set box  [$inst getBBox]
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set split_nets {}
+foreach pin [get_pins */SE] {
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  if {[dict exists $split_nets [get_full_name $net]] || [llength $driver] != 1} {
+    continue
+  }
+  set worst 0
+  foreach load $loads {
+    set worst [expr {max($worst, [get_property $load slew_max])}]
+  }
+  dict set split_nets [get_full_name $net] [list $worst $driver $loads]
+}
+set split 0
+dict for {name entry} $split_nets {
+  lassign $entry worst driver loads
+  if {$worst <= $slew_aim} {
+    continue
+  }
+  lassign [cell_centre $driver] driver_x driver_y
+  set sides {}
+  foreach load $loads {
+    lassign [cell_centre $load] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $split_reach} {
+      continue
+    }
+    if {abs($x - $driver_x) > abs($y - $driver_y)} {
+      set side [expr {$x > $driver_x ? "east" : "west"}]
+    } else {
+      set side [expr {$y > $driver_y ? "north" : "south"}]
+    }
+    dict lappend sides $side [list $load $x $y]
+  }
+  dict for {side group} $sides {
+    if {[llength $group] < 2} {
+      continue
+    }
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      lassign $item load x y
+      lappend pins $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell $split_buffer -load_pins $pins \
+      -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+      -buffer_name eco_scan -net_name eco_scan
+    incr split
+  }
+}
+puts "eco: $split scan enable buffers for far loads"
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # In shift and capture every input may change right at the mean clock
 # arrival, 20 ps earlier than in functional mode, so hold is repaired to
 # that. The functional constraints are read again for the reports.
 set test_inputs [all_inputs]
-foreach port [get_ports {clk test_mode scan_en}] {
+foreach clock [all_clocks] {
+  set test_inputs [delete_from_list $test_inputs [get_property $clock sources]]
+}
+foreach port [get_ports {test_mode scan_en}] {
   set test_inputs [delete_from_list $test_inputs $port]
 }
-set_input_delay {*}[at_mean_arrival [get_name [lindex [all_clocks] 0]]] -min 0 $test_inputs
+foreach clock [all_clocks] {
+  if {[get_name [get_property $clock sources]] eq $clock_port} {
+    set_input_delay {*}[at_mean_arrival [get_name $clock]] -min 0 $test_inputs
+  }
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Hold repair can leave a few ends short, and each of those gets a buffer of
@@ -81,10 +164,8 @@ unset_case_analysis [get_ports test_mode]
 set eco_slew_margin 10
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
-# The repair estimates the wires of these trees, and its estimate of their
-# longest nets falls short of the extraction. The buffer or inverter that
-# drives scan enable pins whose slew passes the aim is made an x8.
-set slew_aim 280
+# The buffer or inverter that still drives scan enable pins whose estimated
+# slew passes the aim is made an x8.
 set strengthened 0
 set seen_nets {}
 foreach pin [get_pins */SE] {
