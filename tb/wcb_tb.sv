@@ -2829,6 +2829,26 @@ module wcb_tb;
       fail($sformatf("%0d aged lines never left", order_left()));
     clear_order();
     axi_write(REG_AGE_LIMIT, 0);
+
+    // Entries fill from index 0 and the drain takes the oldest first, so the
+    // youngest line is left alone in the highest entry. With no age limit and
+    // the high-water mark out of reach, only the drain can flush it. Every
+    // aligned group of entries starts at an even index, so even ones suffice.
+    phase("FLUSH with the last line alone in each even entry");
+    axi_write(REG_HIGH_WATER, 127);
+    for (int last = 0; last < 64; last += 2) begin
+      for (int n = 0; n <= last; n++)
+        push_write(0, sector_addr(0, 2000 + 64 * last + n, n % 4), 32'h0000_0ff0);
+      wait_ports();
+      step(4);
+      flush_command();
+      start = cycle;
+      while (sb.pending_total != 0 && cycle - start < 20 * last + 100)
+        step();
+      if (sb.pending_total != 0)
+        fail($sformatf("drain stopped with its last line alone in entry %0d", last));
+      wait_out();
+    end
     axi_write(REG_HIGH_WATER, 48);
 
     phase("CREDIT_INIT is loaded at core reset");
