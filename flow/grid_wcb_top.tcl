@@ -12,9 +12,10 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net -secondary_p
 # Core grid
 # ---------------------------------------------------------------------------
 # M6 straps keep to the gaps between the bands, whose grid starts at the
-# partition row. M8 and M9 straps lie under the bump rows and columns. The
-# switched supply gets straps of its own between them, which join the
-# partitions to each other.
+# partition row. M9 straps lie under the bump columns, and the switched
+# supply gets straps of its own between them, which join the partitions to
+# each other. Dense M8 straps of all three nets feed the M7 straps every few
+# um, because M7 alone between bump rows drops too much.
 set core_y     [expr {[$core yMin] / double($dbu)}]
 set band_shift [expr {fmod($band_base - $core_y, $band_pitch)}]
 set top_nets   [list $power_net $ground_net]
@@ -29,12 +30,13 @@ foreach offset $m6_offsets {
 }
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
   -nets $top_nets
-foreach layer {M8 M9} {
-  add_pdn_stripe -grid core -layer $layer -width $bump_width -pitch $bump_pitch \
-    -offset $bump_offset -spacing [expr {$bump_pitch / 2.0 - $bump_width}] -nets $top_nets
-  add_pdn_stripe -grid core -layer $layer -width $bump_width -pitch $bump_pitch \
-    -offset [expr {$bump_offset + $bump_pitch / 4.0}] -nets [list $switched_net]
-}
+add_pdn_stripe -grid core -layer M8 -width $bump_width -pitch $core_m8_pitch \
+  -offset $core_m8_offset -spacing [expr {$core_m8_pitch / 3.0 - $bump_width}] \
+  -nets [list {*}$top_nets $switched_net]
+add_pdn_stripe -grid core -layer M9 -width $bump_width -pitch $bump_pitch \
+  -offset $bump_offset -spacing [expr {$bump_pitch / 2.0 - $bump_width}] -nets $top_nets
+add_pdn_stripe -grid core -layer M9 -width $bump_width -pitch $bump_pitch \
+  -offset [expr {$bump_offset + $bump_pitch / 4.0}] -nets [list $switched_net]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -45,12 +47,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 # Partition grid
 # ---------------------------------------------------------------------------
-# Over each partition M8 carries the switched supply and ground, lands on
-# the partition's M7 supply pins and joins the M9 straps above.
+# Over each partition dense M8 straps carry the switched supply and ground,
+# land on the partition's M7 supply pins and join the M9 straps above.
 define_pdn_grid -name partitions -macro -cells $block_masters -voltage_domains CORE \
   -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M8 -width $bump_width -pitch $bump_pitch \
-  -offset $bump_offset -spacing [expr {$bump_pitch / 2.0 - $bump_width}] \
+add_pdn_stripe -grid partitions -layer M8 -width $part_m8_width -pitch $part_m8_pitch \
+  -offset $part_m8_offset -spacing [expr {$part_m8_pitch / 2.0 - $part_m8_width}] \
   -nets [list $switched_net $ground_net]
 add_pdn_connect -grid partitions -layers {M7 M8}
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114

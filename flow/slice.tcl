@@ -13,9 +13,9 @@ set band_height   6.4
 set band_pitch    19.2
 
 # M6 straps of either level sit between the bands at these heights
-set m6_width      0.288
+set m6_width      0.544
 set m6_spacing    0.8
-set m6_offsets    {1.6 14.8}
+set m6_offsets    {1.6 14.8 17.8}
 
 # ---------------------------------------------------------------------------
 # Kit

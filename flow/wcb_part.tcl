@@ -48,14 +48,18 @@ set pin_corner    2.0
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
+# M7 is already at its widest legal strap (0.544 um), so the straps repeat
+# every 2.7 um of each net; M5 is widened to 0.312 um for the memories,
+# whose pins reach the grid through M4 and M5 only. The top's M8 straps
+# cross the M7 straps every 10.8 um of each net and feed them there.
 set power_net     VDD_WCB
 set ground_net    VSS
-set m5_width      0.12
-set m5_pitch      5.4
+set m5_width      0.312
+set m5_pitch      2.7
 set m5_offset     0.3
 set m7_width      0.544
-set m7_pitch      10.8
-set m7_offset     2.7
+set m7_pitch      2.7
+set m7_offset     0.675
 set pin_layer     M7
 
 # ---------------------------------------------------------------------------

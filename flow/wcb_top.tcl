@@ -59,6 +59,15 @@ set m7_offset     2.7
 set bump_pitch    50.0
 set bump_offset   25.0
 set bump_width    1.6
+# M8 straps over the partitions, each net every 10.8 um from 2.7 um above a
+# partition's south edge, so that every partition M7 strap is fed at both ends
+# and at most 5.4 um from a feed.
+set part_m8_pitch  10.8
+set part_m8_offset 2.7
+set part_m8_width  1.6
+# Outside the partitions M8 carries all three nets, each every 16.2 um.
+set core_m8_pitch  16.2
+set core_m8_offset 2.7
 set pin_layer     M9
 
 # ---------------------------------------------------------------------------
