@@ -40,6 +40,16 @@ if {[file exists flow/clocks_$level.tcl]} {
 buffer_ports -inputs  -buffer_cell $port_buffer
 buffer_ports -outputs -buffer_cell $port_buffer
 
+# Later repair could rebuffer a port's net and hang logic on the port itself,
+# so each net between a port and its buffer is kept as it is.
+foreach port [concat [all_inputs] [all_outputs]] {
+  set net  [get_nets -of_objects $port]
+  set pins [get_pins -of_objects $net]
+  if {[llength $pins] == 1 && [get_property [get_cells -of_objects $pins] ref_name] eq $port_buffer} {
+    set_dont_touch $net
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
