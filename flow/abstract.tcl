@@ -49,3 +49,9 @@ write_timing_model -corner $::env(CORNER) -library_name ${design}_$::env(CORNER)
 if {$::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
 }
+
+# The top delays the partition's clock pin by this mean insertion delay
+# against its own core registers.
+set insertion [open $out_dir/${design}_$::env(CORNER).insertion w]
+puts $insertion [format %.1f [mean_clock_arrival [get_name [lindex [all_clocks] 0]] $::env(CORNER)]]
+close $insertion

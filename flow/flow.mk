@@ -48,11 +48,11 @@ $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb \
 	LEVEL=$* $(PNR) flow/place.tcl
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb \
-                    $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/cts.tcl $(wildcard flow/tree_*.tcl))
+                    $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/cts.tcl $(wildcard flow/tree_*.tcl flow/balance_*.tcl))
 	LEVEL=$* $(PNR) flow/cts.tcl
 
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb \
-                      $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/route.tcl)
+                      $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/route.tcl $(wildcard flow/balance_*.tcl))
 	LEVEL=$* $(PNR) flow/route.tcl
 
 $(BUILD)/%/final.odb: $(BUILD)/%/route.odb \
@@ -72,7 +72,7 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.odb $(call stamps,flow/image.tcl)
 	$(call PICTURE,$*,final)
 
 # The top is floorplanned around the partition's abstract.
-$(TOP)/floorplan.odb: $(PART)/wcb_part.lef $(PART)/wcb_part_slow.lib $(PART)/wcb_part_typ.lib \
+$(TOP)/floorplan.odb: $(PART)/wcb_part.lef $(PART)/wcb_part_slow.insertion $(PART)/wcb_part_slow.lib $(PART)/wcb_part_typ.lib \
                       $(PART)/wcb_part_fast.lib
 
 # ----------------------------------------------------------------------------
@@ -82,7 +82,7 @@ $(TOP)/floorplan.odb: $(PART)/wcb_part.lef $(PART)/wcb_part_slow.lib $(PART)/wcb
 $(PART)/wcb_part_%.lib: $(PART)/$(ABSTRACT_STAGE).odb $(call stamps,flow/abstract.tcl)
 	LEVEL=wcb_part CORNER=$* ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(PNR) flow/abstract.tcl
 
-$(PART)/wcb_part.lef: $(PART)/wcb_part_slow.lib
+$(PART)/wcb_part.lef $(PART)/wcb_part_slow.insertion: $(PART)/wcb_part_slow.lib
 
 abstract: $(PART)/wcb_part.lef $(PART)/wcb_part_slow.lib $(PART)/wcb_part_typ.lib $(PART)/wcb_part_fast.lib
 
@@ -94,9 +94,7 @@ cts: $(PART)/cts.png $(TOP)/cts.png
 
 route: $(PART)/route.png $(TOP)/route.png
 
-# Detailed routing starts once a level's global route has no overflow and
-# its setup slack is within about 30 ps, which so far only the partition has.
-final: $(PART)/final.png
+final: $(PART)/final.png $(TOP)/final.png
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -129,11 +127,14 @@ $(BUILD)/%/eco.odb: $(BUILD)/%/final.odb \
 $(BUILD)/%/eco.gds: $(BUILD)/%/eco.odb $(call stamps,flow/gds.py)
 	LEVEL=$* STAGE=eco $(PYTHON_EXE) flow/gds.py
 
+# The top's GDS holds the partition's.
+$(TOP)/eco.gds: $(PART)/eco.gds
+
 $(BUILD)/%/eco.png: $(BUILD)/%/eco.odb $(call stamps,flow/image.tcl)
 	$(call PICTURE,$*,eco)
 
-eco: $(PART)/eco.png
+eco: $(PART)/eco.png $(TOP)/eco.png
 
-gds: $(PART)/eco.gds
+gds: $(PART)/eco.gds $(TOP)/eco.gds
 
 .PHONY: eco gds

@@ -34,6 +34,13 @@ global_route -allow_congestion -congestion_iterations $route_iterations -congest
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# Routed clock wires are slower than their placement estimate, so a level
+# with hardened blocks balances their clock pins again.
+if {[file exists flow/balance_$level.tcl]} {
+  set balance_parasitics -global_routing
+  source flow/balance_$level.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -107,6 +107,7 @@ set report_paths  10
 set clock_root_cells       u_clk_ctrl.u_core_mux.*
 set part_gate_cells        u_clk_ctrl.g_part*%d*.u_gate.*
 set part_clock_pin         clk
+set part_insertion_file    build/wcb_part/wcb_part_slow.insertion
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
 # Stage registers placed beside partition p, as the clock gates are
 set gate_stage_cells       clk_en_stage*%d*
