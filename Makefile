@@ -69,13 +69,13 @@ ci-function-part:
 ci-function-top:
 	signoff run signoff/wcb_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/wcb_top.function
 
-# Full-size flow as far as each level goes: the partition through detailed
-# routing and its repair round, the top through global routing. Each stage
-# is held to the floorplan targets and to the slack that signoff/pending lists.
+# Full-size flow of both levels through detailed routing and the repair
+# round. Each stage is held to the floorplan targets and to the slack that
+# signoff/pending lists.
 PART_STAGES := place cts route final eco
-TOP_STAGES  := place cts route
+TOP_STAGES  := place cts route final eco
 
-ci-flow: $(PART)/eco.odb $(TOP)/route.odb floorplan-check floorplan-check-case
+ci-flow: $(PART)/eco.odb $(TOP)/eco.odb floorplan-check floorplan-check-case
 	for stage in $(PART_STAGES); do python3 checks/slack_gate.py wcb_part $$stage $(PART)/$$stage.rpt signoff/pending || exit 1; done
 	for stage in $(TOP_STAGES); do python3 checks/slack_gate.py wcb_top $$stage $(TOP)/$$stage.rpt signoff/pending || exit 1; done
 
@@ -97,7 +97,7 @@ ci-own: own-checks own-check-cases
 # own scripts. Every step runs, and the target fails if any of them fails.
 SIGNOFF_OUT := $(BUILD)/signoff
 
-signoff: $(PART)/eco.gds abstract $(TOP)/route.odb
+signoff: $(PART)/eco.gds abstract $(TOP)/eco.gds
 	status=0; \
 	signoff run signoff/wcb_part.toml -j $(THREADS) --out $(SIGNOFF_OUT)/wcb_part || status=1; \
 	signoff run signoff/wcb_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/wcb_top || status=1; \

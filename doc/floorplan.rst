@@ -211,24 +211,38 @@ The partition runs on ``VDD_WCB`` and ``VSS``, and the top on ``VDD`` and
      - rails on every row
      - rails on every row
    * - M5
+     - 0.312 um every 2.7 um, joined to the macros' M4 pins
      - 0.12 um every 5.4 um, joined to the macros' M4 pins
-     - the same
    * - M6
-     - 0.288 um pairs at 1.6 and 14.8 um in each 19.2 um band period
+     - 0.544 um pairs at 1.6, 14.8 and 17.8 um in each 19.2 um band period
      - the same, in step with the partition row
    * - M7
-     - 0.544 um every 10.8 um, the supply pins
+     - 0.544 um every 2.7 um, the supply pins
      - 0.544 um every 10.8 um outside the partitions
-   * - M8, M9
+   * - M8
+     - none
+     - over each partition 1.6 um ``VDD_WCB`` and ``VSS`` straps every
+       10.8 um, elsewhere 1.6 um straps of all three nets every 16.2 um
+   * - M9
      - none
      - 1.6 um ``VDD`` and ``VSS`` straps every 50 um under the bumps, with a
        ``VDD_WCB`` strap between them
 
-Over each partition the top's M8 straps carry ``VDD_WCB`` and ``VSS``, land on
-the partition's M7 pins and join the M9 straps above, so ``VSS`` is one net in
-metal and the four partitions share their ``VDD_WCB`` straps. Vias between M6
-and M7 are cut at 0.078 um and between M8 and M9 at 0.114 um, as the kit's
-spacing rules require.
+M7 is already at its widest legal strap, so the partition's straps are close
+together and fed from above every 5.4 um, which keeps the drop along them
+small. The memories draw their current through their M4 pins, so M5 and M6
+are widened and repeated over the whole partition. Over each partition the
+top's M8 straps carry ``VDD_WCB`` and ``VSS``, land on the partition's M7 pins
+and join the M9 straps above, so ``VSS`` is one net in metal and the four
+partitions share their ``VDD_WCB`` straps. Vias between M6 and M7 are cut at
+0.078 um and between M8 and M9 at 0.114 um, as the kit's spacing rules
+require.
+
+The drop analysis of the partition is fed at the crossings of the top's M8
+straps with the partition's M7 straps, and that of the top at its bumps, each
+taken as points along its M9 strap 6 um either side of the bump's centre.
+``flow/power_sources.py`` writes both sets of points into the sign-off files
+from the routed DEFs.
 
 Taps (``TAPCELL_ASAP7_75t_R``) are placed every 25 um in each row and at both
 ends of each row, so every cell lies within 30 um of a tap. Row pieces too short

@@ -21,6 +21,13 @@ lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef
 macros = ["fakeram7_64x256", "fakeram7_64x21", "fakeregfile_64x64"]
 lef_files += [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
 
+# The top places the routed partition by its abstract and takes its layout
+# from the partition's own GDS.
+blocks = {}
+if level == "wcb_top":
+    blocks["wcb_part"] = os.path.join("build", "wcb_part", "eco.gds")
+    lef_files.append(os.path.join("build", "wcb_part", "wcb_part.lef"))
+
 # The cells' GDS is read first, so that every cell of the DEF is taken from
 # it as an instance. The memories have no GDS and stay empty cells, which
 # sign-off reads as black boxes.
@@ -48,6 +55,28 @@ layout.read(os.path.join(out_dir, f"{stage}.def"), options)
 top = layout.top_cell()
 if top.name != level:
     sys.exit(f"gds: top cell is {top.name}, expected {level}")
+
+# A block's cell is replaced by its own GDS. The kit's cells and the
+# memories are the same in both and are overwritten. Every other cell of the
+# block, such as its via arrays, takes the block's name as a prefix first,
+# because the top's DEF gives its own vias the same names.
+kit_cells = {library.cell(index).name for index in range(library.cells())} | set(macros)
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for name, path in blocks.items():
+    if not layout.has_cell(name):
+        sys.exit(f"gds: {level} places no {name}")
+    block = db.Layout()
+    block.read(path)
+    for cell in block.each_cell():
+        if cell.name != name and cell.name not in kit_cells:
+            cell.name = f"{name}_{cell.name}"
+    renamed = os.path.join(out_dir, f"{name}.merge.gds")
+    block.write(renamed)
+    layout.read(renamed, merge)
+    os.remove(renamed)
+    if layout.cell(name).child_cells() == 0:
+        sys.exit(f"gds: {path} gave {name} no cells")
 
 # ---------------------------------------------------------------------------
 # Cells without layout
