@@ -133,7 +133,11 @@ $(TOP)/eco.gds: $(PART)/eco.gds
 $(BUILD)/%/eco.png: $(BUILD)/%/eco.odb $(call stamps,flow/image.tcl)
 	$(call PICTURE,$*,eco)
 
-eco: $(PART)/eco.png $(TOP)/eco.png
+# Pictures of the merged GDS, the top's with its partitions
+$(BUILD)/%/eco_gds.png: $(BUILD)/%/eco.gds $(call stamps,flow/picture.py)
+	LEVEL=$* STAGE=eco $(PYTHON_EXE) flow/picture.py
+
+eco: $(PART)/eco.png $(TOP)/eco.png $(PART)/eco_gds.png $(TOP)/eco_gds.png
 
 gds: $(PART)/eco.gds $(TOP)/eco.gds
 
