@@ -54,7 +54,7 @@ global_route -start_incremental
 # wires are estimated by the earlier repairs, and some extract longer. While
 # the timer still reads the extraction, the loads of a net whose slew passes
 # the aim that lie far from its driver get a buffer of their own at their
-# centre, one for each side of the driver.
+# centre, one for each side of the driver, and a weaker driver is made an x8.
 unset_case_analysis [get_ports scan_en]
 set slew_aim     280
 set split_reach  20
@@ -80,10 +80,17 @@ foreach pin [get_pins */SE] {
   dict set split_nets [get_full_name $net] [list $worst $driver $loads]
 }
 set split 0
+set strengthened 0
 dict for {name entry} $split_nets {
   lassign $entry worst driver loads
   if {$worst <= $slew_aim} {
     continue
+  }
+  set cell   [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[regexp {^(BUF|INV)x([0-9]+)[a-z]*_(ASAP7_75t_\w+)$} $master -> kind drive suffix] && $drive < 8} {
+    replace_cell $cell ${kind}x8_$suffix
+    incr strengthened
   }
   lassign [cell_centre $driver] driver_x driver_y
   set sides {}
@@ -119,7 +126,7 @@ dict for {name entry} $split_nets {
     incr split
   }
 }
-puts "eco: $split scan enable buffers for far loads"
+puts "eco: $split scan enable buffers for far loads, $strengthened drivers made x8"
 set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $eco_setup_margin
