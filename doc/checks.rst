@@ -272,3 +272,15 @@ The maps judge nothing. The limits of 0.8% for the partition and 1.6% for the
 top are judged by the sign-off IR check. That check counts only logic cells
 and memories, while the maps also show filler, tap and decap pins, so the
 worst drop of a map can differ slightly from the sign-off figure.
+
+9. Known weaknesses
+===================
+
+The mutant that holds bit 3 of a sector's pending count at 0 where the line
+match decrements it survives the testbench. It changes the count only when
+the count is 8 or more, and a write is matched only while the merge lane has
+room: the op register holds one op, the lane queue four and the result
+register one, so a count reaches 6 at most. In every testbench run, with a
+monitor added to a scratch copy of the line match, and in a flood of 200
+writes to one sector with the credits held, the highest count was 6. This
+rests on that reasoning and those runs, and no proof of it has been run.
