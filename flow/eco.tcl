@@ -201,6 +201,35 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Repair can leave logic on an input port's net beside the buffer that it
+# made there, although the net was marked dont_touch at placement. On a
+# level that asks for it, such a data input gets a buffer of its own in
+# front of all its loads.
+set data_inputs {}
+if {[info exists eco_port_buffers] && $eco_port_buffers} {
+  set data_inputs [all_inputs]
+  foreach clock [all_clocks] {
+    set data_inputs [delete_from_list $data_inputs [get_property $clock sources]]
+  }
+}
+foreach port $data_inputs {
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  set logic 0
+  foreach load $loads {
+    if {![string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] \
+      -buffer_name eco_port -net_name eco_port
+    puts "eco: buffer added at input [get_name $port]"
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Legalization of the changed cells
 # ---------------------------------------------------------------------------
 # Unchanged cells are locked, so only new and resized cells move.

@@ -122,6 +122,8 @@ set pad_buffer             BUFx4_ASAP7_75t_L
 set pad_limit              30
 set pad_step               20
 set hold_margin            0
+# The repair round buffers data inputs that meet logic
+set eco_port_buffers       1
 
 # ---------------------------------------------------------------------------
 # Global routing
