@@ -191,3 +191,43 @@ area in um2 without macros unless stated.
      - not routed
      - 72%
      - record 16
+   * - 18
+     - wcb_part
+     - repair round, three supply grid trials with power and IR checks
+     - +0.4 to +5.9
+     - 0
+     - +10.0 to +10.6
+     - 0
+     - 0
+     - 60%
+     - record 18
+   * - 19
+     - both
+     - repair round and GDS of both levels, four threads
+     - part +8.0, top -55.2
+     - part 0, top -27,091
+     - part +10.4, top +12.5
+     - 0
+     - 0
+     - part 60%, top 72%
+     - record 18
+   * - 20
+     - wcb_part
+     - whole sign-off run of run 19
+     - 54 of 54 slack items pass
+     - 0
+     - pass
+     - 0
+     - 0
+     - 60%
+     - record 18
+   * - 21
+     - wcb_top
+     - whole sign-off run of run 19
+     - -79.7 (sign-off)
+     -
+     - -398 in shift and capture (sign-off)
+     - 0
+     - not ended
+     - 72%
+     - record 18
