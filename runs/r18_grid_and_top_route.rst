@@ -107,11 +107,11 @@ error. They were started again alone, and had not ended when this record
 was written. The run wrote the partition's
 13 figures to runs/signoff.csv.
 
-Run 21 is the top's whole sign-off run on the layout of run 19. Every check
-but drc had ended when this record was written: lock, size, structure,
-design, crossings, equiv, placement, bench, grid, parasitics, electrical,
-corners, power, rtl, coverage, routing, exceptions, constrained, sdc, lvs and
-mutants passed, and the checks below did not. The lvs and electrical
+Run 21 is the top's whole sign-off run on the layout of run 19 (4,676 s).
+Its verdict was FAIL with 23 checks passed, among them lock, size,
+structure, design, crossings, equiv, placement, bench, grid, parasitics,
+electrical, corners, power, rtl, coverage, routing, exceptions, constrained,
+sdc, lvs and mutants. The checks below did not pass. The lvs and electrical
 failures of the first top run are gone.
 
 =========  ==========================================================================
@@ -125,6 +125,8 @@ ir         VDD 7.66%, VSS 6.10%, VDD_WCB 5.01% against 1.6% (estimate)
 gatesim    test=power stops at a partition's flush assertion in the shift-mode
            phase of the top's netlist
 levels     the partition's own run is not a pass
+drc        20 markers of M4.W.3 in the top cell near (752, 175) um, over u_part3,
+           not yet traced
 =========  ==========================================================================
 
 In shift and capture both clock muxes select scan_clk, but the tree builder

@@ -228,6 +228,6 @@ area in um2 without macros unless stated.
      -
      - -398 in shift and capture (sign-off)
      - 0
-     - not ended
+     - 20 markers (M4.W.3)
      - 72%
      - record 18
