@@ -10,6 +10,7 @@ module wcb_lane
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               phase,
 
   // Ops from the partition
@@ -120,6 +121,7 @@ module wcb_lane
   ) u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .push         (push),
     .push_flush   (op_flush),
     .push_first   (op_first),
@@ -583,13 +585,20 @@ module wcb_lane
 
   // Checks start once the reset has been low for eight cycles, because
   // a random or all-ones start state holds no meaning before it has acted.
+  // A state shifted in under test_mode holds none either, so the checks stop
+  // there and start again after the next such reset.
   logic [7:0] reset_history = '0;
   logic       reset_seen    = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_history <= {reset_history[6:0], ~rst_n};
-    if (&reset_history) begin
-      reset_seen <= 1'b1;
+    if (test_mode !== 1'b0) begin
+      reset_history <= '0;
+      reset_seen    <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[6:0], ~rst_n};
+      if (&reset_history) begin
+        reset_seen <= 1'b1;
+      end
     end
   end
 

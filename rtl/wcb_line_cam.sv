@@ -8,6 +8,7 @@ module wcb_line_cam
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
 
   // Match and allocation
   input  logic                         req_valid,
@@ -129,13 +130,20 @@ module wcb_line_cam
 
   // Checks start once the reset has been low for eight cycles, because
   // a random or all-ones start state holds no meaning before it has acted.
+  // A state shifted in under test_mode holds none either, so the checks stop
+  // there and start again after the next such reset.
   logic [7:0] reset_history = '0;
   logic       reset_seen    = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_history <= {reset_history[6:0], ~rst_n};
-    if (&reset_history) begin
-      reset_seen <= 1'b1;
+    if (test_mode !== 1'b0) begin
+      reset_history <= '0;
+      reset_seen    <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[6:0], ~rst_n};
+      if (&reset_history) begin
+        reset_seen <= 1'b1;
+      end
     end
   end
 

@@ -186,6 +186,7 @@ module wcb_part
   wcb_line_cam u_cam (
     .clk             (clk),
     .rst_n           (cam_rst_n),
+    .test_mode       (test_mode),
     .req_valid       (wr_valid),
     .req_lane_ready  (merge_open),
     .req_tag         (wr_tag),
@@ -267,6 +268,7 @@ module wcb_part
   ) u_flush (
     .clk            (clk),
     .rst_n          (flush_rst_n),
+    .test_mode      (test_mode),
     .eligible       (eligible),
     .line_full      (line_full),
     .age            (age),
@@ -359,13 +361,20 @@ module wcb_part
 
   // Lane checks start once the reset has been low for eight cycles, because
   // a random or all-ones start state holds no meaning before it has acted.
+  // A state shifted in under test_mode holds none either, so the checks stop
+  // there and start again after the next such reset.
   logic [7:0] reset_history = '0;
   logic       reset_seen    = 1'b0;
 
   always_ff @(posedge clk) begin
-    reset_history <= {reset_history[6:0], ~part_rst_n};
-    if (&reset_history) begin
-      reset_seen <= 1'b1;
+    if (test_mode !== 1'b0) begin
+      reset_history <= '0;
+      reset_seen    <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[6:0], ~part_rst_n};
+      if (&reset_history) begin
+        reset_seen <= 1'b1;
+      end
     end
   end
 
@@ -386,6 +395,7 @@ module wcb_part
     ) u_lane (
       .clk         (clk),
       .rst_n       (lane_rst_n[l]),
+      .test_mode   (test_mode),
       .phase       (phase),
       .op_valid    (op_valid),
       .op_ready    (op_ready[l]),
@@ -495,6 +505,7 @@ module wcb_part
     ) u_mask_port (
       .clk          (clk),
       .rst_n        (mask_rst_n[p]),
+      .test_mode    (test_mode),
       .a_mrd_en     (mrd_en[A]),
       .a_mrd_sector (mrd_sector[A]),
       .a_mrd_addr   (mrd_addr[A]),
