@@ -5,11 +5,18 @@
 # The registers inside a partition are clocked at its pin's arrival plus the
 # partition's own mean insertion delay, which its slow timing view session
 # writes beside the view. Buffers in front of each pin bring the partition's
-# registers to the mean arrival at the top's core registers, and at least to
-# the latest pin, so that the crossbar inputs and the flush beats of every
-# partition see the clock that their budgets assume. Each buffer is measured
-# as it goes in, and all are kept from later repair. The stage that sources
-# this names its parasitics in balance_parasitics.
+# registers to the mean arrival at the top's core registers, so that the
+# crossbar inputs and the flush beats of every partition see the clock that
+# their budgets assume. A pin that arrives late loses buffers from its own
+# chain, and one that arrives early gains them. Each new buffer is kept from
+# later repair.
+#
+# The stage that sources this names its parasitics in balance_parasitics:
+# -placement or -global_routing estimates the wires again after each change,
+# and an empty value keeps the extraction that the stage has read. On the
+# extraction a changed net has no wires in the timer, so the count of buffers
+# to take out or put in follows from the delay that each buffer of the chain
+# adds as extracted.
 proc pin_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
   if {![regexp {\^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
@@ -18,35 +25,99 @@ proc pin_arrival {pin} {
   expr {($early + $late) / 2.0}
 }
 
-set part_insertion [string trim [read [open $part_insertion_file]]]
-estimate_parasitics {*}$balance_parasitics
-set pin_arrivals {}
-foreach name $partitions {
-  lappend pin_arrivals [pin_arrival [get_pins $name/$part_clock_pin]]
+proc driver_inst {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return NULL
 }
+
+# Buffers of the chain in front of a partition's clock pin, nearest first.
+proc pad_chain {name} {
+  global part_clock_pin
+  set net   [[[ord::get_db_block] findInst $name] findITerm $part_clock_pin]
+  set net   [$net getNet]
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![string match clk_part_pad* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc estimate_again {} {
+  global balance_parasitics
+  if {$balance_parasitics ne ""} {
+    estimate_parasitics {*}$balance_parasitics
+  }
+}
+
+set part_insertion [string trim [read [open $part_insertion_file]]]
+estimate_again
 set core_mean [mean_clock_arrival clk_core slow]
-set target [tcl::mathfunc::max {*}$pin_arrivals [expr {$core_mean - $part_insertion}]]
+set target    [expr {$core_mean - $part_insertion}]
 puts [format "clock: core registers at %.1f ps, partition insertion %.1f ps, pins aimed at %.1f ps" \
   $core_mean $part_insertion $target]
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach name $partitions before $pin_arrivals {
-  set pin      [get_pins $name/$part_clock_pin]
+foreach name $partitions {
+  set pin    [get_pins $name/$part_clock_pin]
+  set before [pin_arrival $pin]
+  set chain  [pad_chain $name]
+  set step   $pad_step
+  if {[llength $chain]} {
+    set first [pin_arrival [get_pins [[lindex $chain end] getName]/A]]
+    set step  [expr {max(($before - $first) / [llength $chain], 1.0)}]
+  }
+
+  # Late pins: the buffers nearest the pin go.
+  set removed {}
+  if {$before - $target > $step / 2 && [llength $chain]} {
+    set count [expr {min([llength $chain], int(round(($before - $target) / $step)))}]
+    foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+      set cell [get_cells [$inst getName]]
+      unset_dont_touch $cell
+      lappend removed [$inst getName]
+    }
+    if {[llength $removed]} {
+      remove_buffers {*}$removed
+    }
+    estimate_again
+  }
+
+  # Early pins: buffers go in just above the pin, each measured where the
+  # stage estimates its wires.
+  set added 0
+  set arrival [expr {[llength $removed] ? [pin_arrival $pin] : $before}]
+  if {$balance_parasitics eq "" && [llength $removed] == 0} {
+    set missing [expr {int(round(($target - $before) / $step))}]
+  } else {
+    set missing $pad_limit
+  }
   set pin_term [[[ord::get_db_block] findInst $name] findITerm $part_clock_pin]
   lassign [$pin_term getAvgXY] found pin_x pin_y
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.0}]]
-  set arrival  $before
-  set step     $pad_step
-  set count    0
-  while {$count < $pad_limit && $arrival + $step / 2 < $target} {
+  while {[llength $removed] == 0 && $added < $missing && $added < $pad_limit && \
+         $arrival + $step / 2 < $target} {
     set pad [insert_buffer -buffer_cell $pad_buffer -load_pins $pin -location $location \
       -buffer_name clk_part_pad -net_name clk_part_pad]
     set_dont_touch $pad
-    incr count
-    estimate_parasitics {*}$balance_parasitics
-    set now  [pin_arrival $pin]
-    set step [expr {$now - $arrival}]
-    set arrival $now
+    incr added
+    if {$balance_parasitics ne ""} {
+      estimate_again
+      set now  [pin_arrival $pin]
+      set step [expr {max($now - $arrival, 1.0)}]
+      set arrival $now
+    } else {
+      set arrival [expr {$arrival + $step}]
+    }
   }
-  puts [format "clock: %s pin %.1f ps before, %.1f after %d buffers" $name $before $arrival $count]
+  puts [format "clock: %s pin %.1f ps before, %d buffers of %.1f ps taken out, %d put in, %.1f ps after" \
+    $name $before [llength $removed] $step $added $arrival]
 }

@@ -37,6 +37,13 @@ set root_x   [expr {([$root_box xMin] + [$root_box xMax]) / 2}]
 set root_y   [expr {[[$block getCoreArea] yMax] - 2 * $row}]
 move_cells $clock_root_cells $root_x $root_y
 
+# The clk_axi mux goes just inside the clk_axi pin on the west edge, so that
+# its tree, which the clock tree stage builds behind it, starts there.
+set axi_box [[$block findBTerm $axi_clock_port] getBBox]
+set axi_x   [expr {[[$block getCoreArea] xMin] + 2 * $row}]
+set axi_y   [expr {([$axi_box yMin] + [$axi_box yMax]) / 2}]
+move_cells $axi_root_cells $axi_x $axi_y
+
 # ---------------------------------------------------------------------------
 # Partition clock gates
 # ---------------------------------------------------------------------------
@@ -47,7 +54,7 @@ foreach name $partitions index [lsearch -all $partitions *] {
   move_cells [string map [list %d $index] $part_gate_cells] $pin_x $gate_y
   move_cells [string map [list %d $index] $gate_stage_cells] $pin_x [expr {$gate_y + $row}]
 }
-puts "clock: root cells at the $clock_port pin, [llength $partitions] partition gates at their pins"
+puts "clock: root cells at the $clock_port and $axi_clock_port pins, [llength $partitions] partition gates at their pins"
 
 # ---------------------------------------------------------------------------
 # Port stages

@@ -16,6 +16,8 @@ if {[llength $slvt_names] >= floor($slvt_aim * $logic_count)} {
   set_dont_use *_ASAP7_75t_SL
 }
 
+# Options of the tree builder beyond OpenROAD's own come from the hook.
+set tree_options {}
 source_layout_hook cts
 
 # The platform estimates clock wires at about three times the resistance of
@@ -51,7 +53,8 @@ foreach inst [$block getInsts] {
 # Clock tree
 # ---------------------------------------------------------------------------
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}$tree_options
 
 # ---------------------------------------------------------------------------
 # Memories on the register tree

@@ -47,6 +47,15 @@ set eco_setup_margin 10
 set eco_hold_margin  10
 global_route -start_incremental
 
+# A level with hardened blocks balances their clock pins once more, now on
+# the extraction: the estimates of the earlier stages left them up to 90 ps
+# late, which cost the flush beats their setup and the crossbar inputs hold
+# buffers.
+if {[file exists flow/balance_$level.tcl]} {
+  set balance_parasitics {}
+  source flow/balance_$level.tcl
+}
+
 # ---------------------------------------------------------------------------
 # Scan enable nets
 # ---------------------------------------------------------------------------

@@ -121,7 +121,7 @@ floorplan-check-case: $(PART)/place.odb
 PYTHON_EXE ?= python3
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/final.odb \
-                    $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/eco.tcl)
+                    $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/eco.tcl $(wildcard flow/balance_*.tcl))
 	LEVEL=$* $(PNR) flow/eco.tcl
 
 $(BUILD)/%/eco.gds: $(BUILD)/%/eco.odb $(call stamps,flow/gds.py)

@@ -12,9 +12,9 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net -secondary_p
 # Core grid
 # ---------------------------------------------------------------------------
 # M6 straps keep to the gaps between the bands, whose grid starts at the
-# partition row. M9 straps lie under the bump columns, and the switched
-# supply gets straps of its own between them, which join the partitions to
-# each other. Dense M8 straps of all three nets feed the M7 straps every few
+# partition row. M9 straps lie in groups under the bump columns, and the
+# switched supply gets groups of its own between them, which join the
+# partitions to each other. Dense M8 straps of all three nets feed the M7 straps every few
 # um, because M7 alone between bump rows drops too much.
 set core_y     [expr {[$core yMin] / double($dbu)}]
 set band_shift [expr {fmod($band_base - $core_y, $band_pitch)}]
@@ -33,10 +33,14 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m
 add_pdn_stripe -grid core -layer M8 -width $bump_width -pitch $core_m8_pitch \
   -offset $core_m8_offset -spacing [expr {$core_m8_pitch / 3.0 - $bump_width}] \
   -nets [list {*}$top_nets $switched_net]
-add_pdn_stripe -grid core -layer M9 -width $bump_width -pitch $bump_pitch \
-  -offset $bump_offset -spacing [expr {$bump_pitch / 2.0 - $bump_width}] -nets $top_nets
-add_pdn_stripe -grid core -layer M9 -width $bump_width -pitch $bump_pitch \
-  -offset [expr {$bump_offset + $bump_pitch / 4.0}] -nets [list $switched_net]
+for {set strap 0} {$strap < $m9_group} {incr strap} {
+  set shift [expr {($strap - ($m9_group - 1) / 2.0) * $m9_group_pitch}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
+    -offset [expr {$bump_offset + $shift}] -spacing [expr {$bump_pitch / 2.0 - $m9_width}] \
+    -nets $top_nets
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
+    -offset [expr {$bump_offset + $bump_pitch / 4.0 + $shift}] -nets [list $switched_net]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -62,6 +66,10 @@ add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $fifo_m5_width -pitch $fifo_m5_pitch \
+  -offset [expr {$fifo_m5_pitch / 4.0}] -spacing [expr {$fifo_m5_pitch / 2.0 - $fifo_m5_width}] \
+  -nets $top_nets
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

@@ -9,10 +9,10 @@
 #   python3 flow/power_sources.py top TOP_DEF TOP_SETTINGS TOML [--check]
 #
 # A partition is fed where the top's M8 straps over it cross its own M7
-# straps of the same net. The top is fed by its bumps, which sit on the M9
-# straps of their net, a strap pitch apart along each. A bump's pad covers
-# its strap for some um either side of its centre, so each bump gives
-# several points along the M9 strap. With --check the table
+# straps of the same net. The top is fed by its bumps, which sit on the
+# groups of M9 straps of their net, a column pitch apart along each. A bump's
+# pad covers its group for some um either side of its centre, so each bump
+# gives several points along each M9 strap of the group. With --check the table
 # is only compared, and the script exits 1 when it differs.
 import re
 import sys
@@ -140,10 +140,12 @@ def top_points(top_def, settings_path):
         xs = top.full_straps(net, "M9", 0.95 * height)
         if not xs:
             fail("no M9 straps of %s in %s" % (net, top_def))
-        # The bump rows repeat the columns' offset in y, counted from the
+        # A column is a group of straps under one bump. The bump rows repeat
+        # the offset of the first column's centre in y, counted from the
         # core's corner.
+        first = [x for x in xs if x - xs[0] < pitch / 4.0]
         ys = []
-        y = xs[0] - top.core_x + top.core_y
+        y = sum(first) / len(first) - top.core_x + top.core_y
         while y < top.die[3]:
             ys.append(y)
             y += pitch

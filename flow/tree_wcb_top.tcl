@@ -8,8 +8,10 @@
 # The core registers are clocked as late as the partitions' registers, and
 # the AXI registers exchange data with them in every clk_axi cycle. Buffers
 # at the clk_axi port delay that tree until the mean arrival at its registers
-# meets the mean arrival at the core registers. Each buffer is measured as it
-# goes in, and all are kept from later repair.
+# meets the mean arrival at the core registers. They go behind the clk_axi
+# mux, which passes scan_clk in test mode, so that both clocks reach the AXI
+# registers as late as the core registers. Each buffer is measured as it goes
+# in, and all are kept from later repair.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -20,8 +22,8 @@ set axi_before   $axi_arrival
 set pads {}
 set step 0.0
 while {[llength $pads] < $pad_limit && $axi_arrival + $step / 2 < $core_arrival} {
-  set port_net [get_nets -of_objects [get_ports $axi_clock_port]]
-  set pad [insert_buffer -buffer_cell $pad_buffer -net $port_net -buffer_name clk_axi_pad -net_name clk_axi_pad]
+  set mux_net [get_nets -of_objects [get_pins $axi_mux_output]]
+  set pad [insert_buffer -buffer_cell $pad_buffer -net $mux_net -buffer_name clk_axi_pad -net_name clk_axi_pad]
   set_dont_touch $pad
   lappend pads $pad
   estimate_parasitics -placement

@@ -59,10 +59,19 @@ set m7_offset     2.7
 set bump_pitch    50.0
 set bump_offset   25.0
 set bump_width    1.6
-# M8 straps over the partitions, each net every 10.8 um from 2.7 um above a
+# Each net's M9 column under its bumps is a group of straps of nearly the
+# widest width that the rules allow (2 um), 1.2 um apart.
+set m9_width       1.8
+set m9_group       4
+set m9_group_pitch 3.0
+# Over the FIFO register files, whose supply pins are thin M4 strips, M5
+# straps of each net every 1.62 um reach the M6 straps above.
+set fifo_m5_width  0.312
+set fifo_m5_pitch  1.62
+# M8 straps over the partitions, each net every 5.4 um from 2.7 um above a
 # partition's south edge, so that every partition M7 strap is fed at both ends
-# and at most 5.4 um from a feed.
-set part_m8_pitch  10.8
+# and at most 2.7 um from a feed.
+set part_m8_pitch  5.4
 set part_m8_offset 2.7
 set part_m8_width  1.6
 # Outside the partitions M8 carries all three nets, each every 16.2 um.
@@ -116,8 +125,12 @@ set port_stage_cells       {port_iso_stage*%d* u_rst_ctrl.g_port*%d*.u_port_sync
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size     24
 set clock_cluster_diameter 60
-# Buffers that delay the clk_axi tree to the core registers
+# The clk_axi mux stands at the clk_axi pin as the root of its tree, and the
+# buffers that delay that tree to the core registers follow the mux, so that
+# scan_clk, which the mux selects in test mode, is delayed with it.
 set axi_clock_port         clk_axi
+set axi_root_cells         u_clk_ctrl.u_axi_mux.*
+set axi_mux_output         u_clk_ctrl.u_axi_mux.u_mux/Y
 set pad_buffer             BUFx4_ASAP7_75t_L
 set pad_limit              30
 set pad_step               20
