@@ -1,5 +1,5 @@
 # ============================================================================
-# signoff_extra.mk : flat timing and IR maps of both levels
+# signoff_extra.mk : flat timing, IR maps and memory pin pads of both levels
 # ============================================================================
 
 FLAT          := $(BUILD)/flat
@@ -20,7 +20,11 @@ IR_TOP_OUT   ?= $(BUILD)/signoff/wcb_top
 IR_PART_NETS := VDD_WCB VSS
 IR_TOP_NETS  := VDD VDD_WCB VSS
 
-.PHONY: flat-timing flat-timing-case ir-maps ir-maps-case
+.PHONY: flat-timing flat-timing-case ir-maps ir-maps-case drc-pads drc-pads-case
+
+DRC_PART_OUT ?= $(BUILD)/signoff/wcb_part
+DRC_TOP_OUT  ?= $(BUILD)/signoff/wcb_top
+MEMORY_LEFS  := $(FLOW_HOME)/platforms/asap7/lef
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -107,3 +111,23 @@ ir-maps-case:
 	! python3 checks/ir_map.py tests/cases/ir_map_unparsed.csv $(IR)/cases/unparsed.png 0.7
 	! python3 checks/ir_map.py $(IR)/cases/absent.voltage.csv $(IR)/cases/absent.png 0.7
 	test -z "$$(ls $(IR)/cases/*.png 2>/dev/null)"
+
+# ----------------------------------------------------------------------------
+# M4 pads on the memories' supply pins
+# ----------------------------------------------------------------------------
+# The memories have no layout, so the deck sees the pads of the vias onto
+# their M4 supply pins alone, 96 nm tall, and flags M4.W.3. Every such marker
+# of a sign-off run must lie on a memory's supply pin; any other fails.
+drc-pads:
+	status=0; \
+	python3 checks/drc_pin_pads.py $(DRC_PART_OUT)/drc/violations.txt $(PART)/eco.def $(MEMORY_LEFS) || status=1; \
+	python3 checks/drc_pin_pads.py $(DRC_TOP_OUT)/drc/violations.txt $(TOP)/eco.def $(MEMORY_LEFS) \
+	  wcb_part=$(PART)/eco.def || status=1; \
+	test $$status -eq 0
+
+# A marker on a pin passes, and a marker 0.5 um off every pin must end in
+# exit 1, not in an unread input.
+drc-pads-case:
+	python3 checks/drc_pin_pads.py tests/cases/drc_pin_pads_on_pin.txt tests/cases/drc_pin_pads.def $(MEMORY_LEFS)
+	python3 checks/drc_pin_pads.py tests/cases/drc_pin_pads_outside.txt tests/cases/drc_pin_pads.def $(MEMORY_LEFS); \
+	  test $$? -eq 1
