@@ -212,7 +212,8 @@ The partition runs on ``VDD_WCB`` and ``VSS``, and the top on ``VDD`` and
      - rails on every row
    * - M5
      - 0.312 um every 2.7 um, joined to the macros' M4 pins
-     - 0.12 um every 5.4 um, joined to the macros' M4 pins
+     - 0.12 um every 5.4 um, and over each FIFO register file 0.312 um every
+       1.62 um, joined to the macros' M4 pins and to M6
    * - M6
      - 0.544 um pairs at 1.6, 14.8 and 17.8 um in each 19.2 um band period
      - the same, in step with the partition row
@@ -221,15 +222,16 @@ The partition runs on ``VDD_WCB`` and ``VSS``, and the top on ``VDD`` and
      - 0.544 um every 10.8 um outside the partitions
    * - M8
      - none
-     - over each partition 1.6 um ``VDD_WCB`` and ``VSS`` straps every
-       10.8 um, elsewhere 1.6 um straps of all three nets every 16.2 um
+     - over each partition 1.6 um ``VDD_WCB`` and ``VSS`` straps, each net
+       every 5.4 um, elsewhere 1.6 um straps of all three nets every 16.2 um
    * - M9
      - none
-     - 1.6 um ``VDD`` and ``VSS`` straps every 50 um under the bumps, with a
-       ``VDD_WCB`` strap between them
+     - ``VDD`` and ``VSS`` columns every 50 um under the bumps, with a
+       ``VDD_WCB`` column between them; each column is four 1.8 um straps
+       3 um apart, since the rules allow no M9 strap over 2 um
 
 M7 is already at its widest legal strap, so the partition's straps are close
-together and fed from above every 5.4 um, which keeps the drop along them
+together and fed from above every 2.7 um, which keeps the drop along them
 small. The memories draw their current through their M4 pins, so M5 and M6
 are widened and repeated over the whole partition. Over each partition the
 top's M8 straps carry ``VDD_WCB`` and ``VSS``, land on the partition's M7 pins
@@ -240,7 +242,8 @@ require.
 
 The drop analysis of the partition is fed at the crossings of the top's M8
 straps with the partition's M7 straps, and that of the top at its bumps, each
-taken as points along its M9 strap 6 um either side of the bump's centre.
+taken as points along every M9 strap of its column 6 um either side of the
+bump's centre.
 ``flow/power_sources.py`` writes both sets of points into the sign-off files
 from the routed DEFs.
 
@@ -352,12 +355,23 @@ it. The top's FIFO register files are handled as the partition's memories, and
 the partitions are sinks whose insertion delay comes from their timing view,
 so the tree delays the core registers to the partitions' registers.
 
-Two delays are added once the tree is built. Buffers at the ``clk_axi`` port
-delay the AXI tree until the mean arrival at its registers meets that at the
-core registers, because the two clocks exchange data in every ``clk_axi``
-cycle. Buffers in front of the earlier partition pins bring them to the
-latest, so that the crossbar inputs and the beats of every partition see the
-same clock. Every added buffer is kept from later repair.
+The ``clk_axi`` mux is placed at the ``clk_axi`` pin on the west edge, and
+the AXI tree is built behind it. The tree builder makes no copies of the
+top's clock muxes: copies at the leaves of a tree built ahead of the mux let
+``scan_clk`` reach the AXI registers about 0.9 ns before the core registers
+in shift and capture (run 21).
+
+Two delays are added once the tree is built. Buffers behind the ``clk_axi``
+mux delay the AXI tree until the mean arrival at its registers meets that at
+the core registers, because the two clocks exchange data in every
+``clk_axi`` cycle; ``scan_clk``, which the mux selects in test mode, is
+delayed with it. Buffers in front of each partition pin bring the
+partition's registers, at the pin's arrival plus the partition's mean
+insertion delay from its slow view, to the mean arrival at the core
+registers; a pin that arrives late loses buffers of its chain. Every added
+buffer is kept from later repair. The pins are balanced again on the global
+routes and once more in the repair round on the extraction, which in run 22
+found them 50 to 70 ps late against the estimates of the earlier stages.
 
 Once the tree is built, the constraints are read again, so that the port
 budgets count from the mean clock arrival at the registers. Setup is then
