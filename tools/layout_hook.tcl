@@ -15,3 +15,11 @@ set_opt_config -area_per_period 20
 if {$::stage eq "cts" && $::level eq "wcb_top"} {
   set ::tree_options [list -no_gate_clones]
 }
+
+# Repair round of the top
+# The top's core has room (50,000 um2 free in run 23), and its repair round
+# stopped buffering at twenty percent of area a percent of period with setup
+# still missed, so that round pays up to a hundred.
+if {$::stage eq "eco" && $::level eq "wcb_top"} {
+  set_opt_config -area_per_period 100
+}
