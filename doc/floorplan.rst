@@ -211,7 +211,8 @@ The partition runs on ``VDD_WCB`` and ``VSS``, and the top on ``VDD`` and
      - rails on every row
      - rails on every row
    * - M5
-     - 0.312 um every 2.7 um, joined to the macros' M4 pins
+     - 0.312 um every 2.7 um, and over the memories every 1.35 um, joined to
+       the macros' M4 pins and to M6
      - 0.12 um every 5.4 um, and over each FIFO register file 0.312 um every
        1.62 um, joined to the macros' M4 pins and to M6
    * - M6
@@ -223,12 +224,13 @@ The partition runs on ``VDD_WCB`` and ``VSS``, and the top on ``VDD`` and
    * - M8
      - none
      - over each partition 1.6 um ``VDD_WCB`` and ``VSS`` straps, each net
-       every 5.4 um, elsewhere 1.6 um straps of all three nets every 16.2 um
+       every 5.4 um, elsewhere 1.6 um ``VDD`` and ``VSS`` straps, each net
+       every 5.4 um
    * - M9
      - none
      - ``VDD`` and ``VSS`` columns every 50 um under the bumps, with a
-       ``VDD_WCB`` column between them; each column is four 1.8 um straps
-       3 um apart, since the rules allow no M9 strap over 2 um
+       ``VDD_WCB`` column between them; each column is three 1.8 um straps
+       4 um apart, since the rules allow no M9 strap over 2 um
 
 M7 is already at its widest legal strap, so the partition's straps are close
 together and fed from above every 2.7 um, which keeps the drop along them

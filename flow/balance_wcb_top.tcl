@@ -76,10 +76,12 @@ foreach name $partitions {
     set step  [expr {max(($before - $first) / [llength $chain], 1.0)}]
   }
 
-  # Late pins: the buffers nearest the pin go.
+  # Late pins: the buffers nearest the pin go. Taking one out gains a little
+  # more than its share of the chain (run 25: 24 ps more for two), so only
+  # whole steps go.
   set removed {}
-  if {$before - $target > $step / 2 && [llength $chain]} {
-    set count [expr {min([llength $chain], int(round(($before - $target) / $step)))}]
+  if {$before - $target >= $step && [llength $chain]} {
+    set count [expr {min([llength $chain], int(floor(($before - $target) / $step)))}]
     foreach inst [lrange $chain 0 [expr {$count - 1}]] {
       set cell [get_cells [$inst getName]]
       unset_dont_touch $cell

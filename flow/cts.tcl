@@ -52,6 +52,9 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
+if {[info exists clock_tree_rule]} {
+  lappend tree_options -apply_ndr $clock_tree_rule
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   {*}$tree_options

@@ -172,6 +172,14 @@ foreach pin [lsort -unique $short_ends] {
 }
 puts "eco: [llength [lsort -unique $short_ends]] ends buffered after hold repair"
 
+# On a level that asks for it, setup is repaired once more, since the hold
+# buffers lengthen paths that the first round had just met, and hold once
+# more after that.
+if {[info exists eco_second_round] && $eco_second_round} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+}
+
 # Case analysis holds scan_en and test_mode constant, and the timer then
 # gives their trees no slew, although sign-off holds them to the slew limit.
 # The constants are lifted while the design is repaired.

@@ -29,8 +29,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # ---------------------------------------------------------------------------
 # Macro grid
 # ---------------------------------------------------------------------------
+# The memories draw their current through thin M4 pins, so over them M5
+# straps of each net come twice as often as elsewhere and reach the M6 straps
+# above.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $macro_m5_pitch \
+  -offset [expr {$macro_m5_pitch / 4.0}] -spacing [expr {$macro_m5_pitch / 2.0 - $m5_width}]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

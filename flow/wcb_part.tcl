@@ -51,12 +51,14 @@ set pin_corner    2.0
 # M7 is already at its widest legal strap (0.544 um), so the straps repeat
 # every 2.7 um of each net; M5 is widened to 0.312 um for the memories,
 # whose pins reach the grid through M4 and M5 only. The top's M8 straps
-# cross the M7 straps every 10.8 um of each net and feed them there.
+# cross the M7 straps every 5.4 um of each net and feed them there.
 set power_net     VDD_WCB
 set ground_net    VSS
 set m5_width      0.312
 set m5_pitch      2.7
 set m5_offset     0.3
+# Over the memories M5 carries each net every 1.35 um
+set macro_m5_pitch 1.35
 set m7_width      0.544
 set m7_pitch      2.7
 set m7_offset     0.675

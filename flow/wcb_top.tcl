@@ -60,10 +60,11 @@ set bump_pitch    50.0
 set bump_offset   25.0
 set bump_width    1.6
 # Each net's M9 column under its bumps is a group of straps of nearly the
-# widest width that the rules allow (2 um), 1.2 um apart.
+# widest width that the rules allow (2 um). The grid generator leaves out a
+# strap of the same net 3 um or less from another, so they stand 4 um apart.
 set m9_width       1.8
-set m9_group       4
-set m9_group_pitch 3.0
+set m9_group       3
+set m9_group_pitch 4.0
 # Over the FIFO register files, whose supply pins are thin M4 strips, M5
 # straps of each net every 1.62 um reach the M6 straps above.
 set fifo_m5_width  0.312
@@ -74,8 +75,8 @@ set fifo_m5_pitch  1.62
 set part_m8_pitch  5.4
 set part_m8_offset 2.7
 set part_m8_width  1.6
-# Outside the partitions M8 carries all three nets, each every 16.2 um.
-set core_m8_pitch  16.2
+# Outside the partitions M8 carries VDD and VSS, each every 5.4 um.
+set core_m8_pitch  5.4
 set core_m8_offset 2.7
 set pin_layer     M9
 
@@ -123,6 +124,12 @@ set gate_stage_cells       clk_en_stage*%d*
 set ready_port             xb%d_ready
 set port_stage_cells       {port_iso_stage*%d* u_rst_ctrl.g_port*%d*.u_port_sync.sync_*}
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree's nets keep the default rule. With wider rules on its upper levels,
+# which the tree builder gives where the partitions cover much of the core,
+# global routing estimated those nets at about twice their extracted
+# capacitance and the core registers 130 ps late (run 22), and the repair on
+# the global routes put hold buffers where the extraction needs none.
+set clock_tree_rule        none
 set clock_cluster_size     24
 set clock_cluster_diameter 60
 # The clk_axi mux stands at the clk_axi pin as the root of its tree, and the
@@ -131,12 +138,21 @@ set clock_cluster_diameter 60
 set axi_clock_port         clk_axi
 set axi_root_cells         u_clk_ctrl.u_axi_mux.*
 set axi_mux_output         u_clk_ctrl.u_axi_mux.u_mux/Y
+# The test clock's inputs of the two muxes, for the balance in test mode
+set test_clock_port        scan_clk
+set axi_mux_test_pin       u_clk_ctrl.u_axi_mux.u_mux/B1
+set core_mux_test_pin      u_clk_ctrl.u_core_mux.u_mux/B1
+# The trunk from the scan_clk pin to the core mux: a clock buffer every 80 um
+set test_trunk_buffer      BUFx12f_ASAP7_75t_L
+set test_trunk_step        80.0
 set pad_buffer             BUFx4_ASAP7_75t_L
 set pad_limit              30
 set pad_step               20
 set hold_margin            0
-# The repair round buffers data inputs that meet logic
+# The repair round buffers data inputs that meet logic, and repairs setup
+# and hold a second time after its hold buffers
 set eco_port_buffers       1
+set eco_second_round       1
 
 # ---------------------------------------------------------------------------
 # Global routing
