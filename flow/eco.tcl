@@ -155,11 +155,33 @@ foreach clock [all_clocks] {
     set_input_delay {*}[at_mean_arrival [get_name $clock]] -min 0 $test_inputs
   }
 }
+set hold_buffer BUFx2_ASAP7_75t_L
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# The asynchronous inputs have no hold check in functional mode, but in test
+# mode the tester drives them as data, and the first synchronizer stages that
+# they reach missed hold there by up to 64 ps (run 26). On a level that names
+# these inputs, each such stage gets a chain of hold buffers in front of its
+# data pin.
+if {[info exists eco_test_data_ports]} {
+  set first_stages {}
+  foreach pin [get_fanout -from [get_ports $eco_test_data_ports] -endpoints_only] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match $eco_test_data_stages [get_full_name $cell]] && [string match */D [get_full_name $pin]]} {
+      lappend first_stages [get_full_name $pin]
+    }
+  }
+  foreach name [lsort -unique $first_stages] {
+    for {set i 0} {$i < $eco_test_data_buffers} {incr i} {
+      insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
+        -buffer_name eco_test_hold -net_name eco_test_hold
+    }
+  }
+  puts "eco: [llength [lsort -unique $first_stages]] first synchronizer stages got $eco_test_data_buffers hold buffers"
+}
 
 # Hold repair can leave a few ends short, and each of those gets a buffer of
 # its own in front of its pin.
-set hold_buffer BUFx2_ASAP7_75t_L
 set short_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
   set pin [get_full_name [get_property $path endpoint]]

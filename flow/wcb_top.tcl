@@ -153,6 +153,11 @@ set hold_margin            0
 # and hold a second time after its hold buffers
 set eco_port_buffers       1
 set eco_second_round       1
+# Asynchronous inputs that the tester drives as data in test mode, the first
+# synchronizer stages that they reach, and the hold buffers of each stage
+set eco_test_data_ports    {rst_core_n axil_aresetn pm_rail_good}
+set eco_test_data_stages   *sync_first*
+set eco_test_data_buffers  3
 
 # ---------------------------------------------------------------------------
 # Global routing
