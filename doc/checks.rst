@@ -273,8 +273,35 @@ top are judged by the sign-off IR check. That check counts only logic cells
 and memories, while the maps also show filler, tap and decap pins, so the
 worst drop of a map can differ slightly from the sign-off figure.
 
-9. Known weaknesses
-===================
+9. Pads on memory pins
+======================
+
+The memories have LEF views and no layout. A via of the supply grid that
+lands on one of their M4 supply pins leaves an M4 pad as tall as the pin,
+96 nm, and where no pin metal is drawn around it the deck's M4.W.3 (an M4
+vertical width may not be an even multiple of its minimum) flags the pad.
+No pad on such a pin can pass that rule and the deck's 24 nm grid rule for
+M4 edges at once, so the markers come from the memories' missing metal, not
+from the grid. The partition's own sign-off runs show no such marker; the
+top's run 21 showed 20, all inside partition u_part3, and they stand in
+``signoff/pending`` as the tool's item.
+
+``checks/drc_pin_pads.py`` shows that no other M4.W.3 marker hides among
+them. It reads the sign-off DRC run's ``drc/violations.txt``, places the M4
+supply pins of every memory of the level from the DEF and the memories' LEF
+views, and the pins of each partition's memories through the partition's
+instances, and fails on any M4.W.3 marker that no pin covers. It judges no
+other rule. ``make drc-pads`` runs it on both levels' sign-off folders
+(``DRC_PART_OUT`` and ``DRC_TOP_OUT``), and ``make drc-pads-case``, part of
+CI, runs it on a one-memory DEF under ``tests/cases/``: a marker on the pin
+passes, and a marker 0.5 um off it must end in exit 1. A missing file, a
+line without five fields or a value that does not parse ends in exit 2.
+
+On run 21's top, the script placed 3,230 pins and found all 20 markers on
+them.
+
+10. Known weaknesses
+====================
 
 The mutant that holds bit 3 of a sector's pending count at 0 where the line
 match decrements it survives the testbench. It changes the count only when
