@@ -224,8 +224,8 @@ The partition runs on ``VDD_WCB`` and ``VSS``, and the top on ``VDD`` and
    * - M8
      - none
      - over each partition 1.6 um ``VDD_WCB`` and ``VSS`` straps, each net
-       every 5.4 um, elsewhere 1.6 um ``VDD`` and ``VSS`` straps, each net
-       every 5.4 um
+       every 5.4 um, elsewhere 1.6 um straps of all three nets, each net
+       every 8.1 um
    * - M9
      - none
      - ``VDD`` and ``VSS`` columns every 50 um under the bumps, with a

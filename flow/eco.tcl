@@ -239,6 +239,41 @@ puts "eco: $strengthened drivers of scan enable pins made x8"
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# Repair, and the slew repair above, leave some weak buffers on long wires
+# that the repair prices too high to change (run 30: BUFx2 with 100 to 124 ps
+# of slew on flush beats into the upward port). On a level that asks for it,
+# each BUFx2 or BUFx3 on a path within the setup margin whose output slew
+# passes the aim becomes a BUFx6f. The nets that this round made have no
+# extraction, so their wires are estimated from the placement first, and the
+# extraction is read again for the rest.
+if {[info exists eco_weak_buffer_slew]} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $out_dir/final.spef
+  }
+  set upsized {}
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 2000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if {![regexp {^BUFx[23]f?_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> vt]} {
+        continue
+      }
+      if {[get_property $pin slew_max] < $eco_weak_buffer_slew || \
+          [lsearch -exact $upsized [get_full_name $cell]] >= 0} {
+        continue
+      }
+      if {![catch {replace_cell $cell BUFx6f_ASAP7_75t_$vt}]} {
+        lappend upsized [get_full_name $cell]
+      }
+    }
+  }
+  puts "eco: [llength $upsized] weak buffers on late paths made BUFx6f"
+}
+
 # ---------------------------------------------------------------------------
 # Port buffers
 # ---------------------------------------------------------------------------

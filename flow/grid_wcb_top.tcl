@@ -14,9 +14,11 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net -secondary_p
 # M6 straps keep to the gaps between the bands, whose grid starts at the
 # partition row. M9 straps lie in groups under the bump columns, and the
 # switched supply gets groups of its own between them, which join the
-# partitions to each other. Outside the partitions dense M8 straps of VDD and
-# VSS feed the M7 straps every few um, because M7 alone between bump rows
-# drops too much; no cell there draws from the switched supply.
+# partitions to each other. Outside the partitions dense M8 straps of all
+# three nets feed the M7 straps every few um, because M7 alone between bump
+# rows drops too much. The switched supply's M8 straps there are what joins
+# the partitions' own M8 straps to the M9 columns: without them three of the
+# four partitions were cut off from the feed (run 29, grid check).
 set core_y     [expr {[$core yMin] / double($dbu)}]
 set band_shift [expr {fmod($band_base - $core_y, $band_pitch)}]
 set top_nets   [list $power_net $ground_net]
@@ -32,8 +34,8 @@ foreach offset $m6_offsets {
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
   -nets $top_nets
 add_pdn_stripe -grid core -layer M8 -width $bump_width -pitch $core_m8_pitch \
-  -offset $core_m8_offset -spacing [expr {$core_m8_pitch / 2.0 - $bump_width}] \
-  -nets $top_nets
+  -offset $core_m8_offset -spacing [expr {$core_m8_pitch / 3.0 - $bump_width}] \
+  -nets [list {*}$top_nets $switched_net]
 for {set strap 0} {$strap < $m9_group} {incr strap} {
   set shift [expr {($strap - ($m9_group - 1) / 2.0) * $m9_group_pitch}]
   add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \

@@ -75,8 +75,8 @@ set fifo_m5_pitch  1.62
 set part_m8_pitch  5.4
 set part_m8_offset 2.7
 set part_m8_width  1.6
-# Outside the partitions M8 carries VDD and VSS, each every 5.4 um.
-set core_m8_pitch  5.4
+# Outside the partitions M8 carries all three nets, each every 8.1 um.
+set core_m8_pitch  8.1
 set core_m8_offset 2.7
 set pin_layer     M9
 
@@ -153,6 +153,8 @@ set hold_margin            0
 # and hold a second time after its hold buffers
 set eco_port_buffers       1
 set eco_second_round       1
+# Slew above which a weak buffer on a late path is made stronger
+set eco_weak_buffer_slew   60
 # Asynchronous inputs that the tester drives as data in test mode, the first
 # synchronizer stages that they reach, and the hold buffers of each stage
 set eco_test_data_ports    {rst_core_n axil_aresetn pm_rail_good}
