@@ -298,7 +298,8 @@ passes, and a marker 0.5 um off it must end in exit 1. A missing file, a
 line without five fields or a value that does not parse ends in exit 2.
 
 On run 21's top, the script placed 3,230 pins and found all 20 markers on
-them.
+them. Run 33's DRC sampled 422 of the top's 2,106 windows and met no such
+marker, so the script had none to place there; the cause stands.
 
 10. Known weaknesses
 ====================
@@ -311,3 +312,16 @@ register one, so a count reaches 6 at most. In every testbench run, with a
 monitor added to a scratch copy of the line match, and in a flood of 200
 writes to one sector with the credits held, the highest count was 6. This
 rests on that reasoning and those runs, and no proof of it has been run.
+
+The top's mutant run (run 33) passed with five survivors, which no test has
+been written for yet: the AXI clear flag ``u_regs.clear_seen`` inverted
+(``wcb_axil_regs.sv``, line 181); bit 1 of the constant 4 in the held-beat
+sum of the flush scheduler inverted (``wcb_flush_sched.sv``, line 100);
+``test_mode_n`` held at 1 at a partition's reset select
+(``wcb_rst_ctrl.sv``, line 54); a partition clock gate's test enable held
+at 1 (``wcb_clock_gate.sv``, line 11); and the power controller's
+``mbist_finish`` arm never taken (``wcb_pwr_ctrl.sv``, line 247). The
+reset select and the test enable change behaviour only in test mode or in
+clock power, where the bench checks little; all five are gaps of the
+testbench, listed here and not yet closed.
+

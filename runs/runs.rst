@@ -231,3 +231,123 @@ area in um2 without macros unless stated.
      - 20 markers (M4.W.3)
      - 72%
      - record 18
+   * - 22
+     - both
+     - repair round and GDS of both levels: pins balanced on the extraction, clk_axi mux at its pin, denser top grid
+     - part +8.0, top -13.3 (sign-off -17.9)
+     - top -209
+     - part +10.4, top +12.2 (sign-off test -152)
+     - top 1,668 congested gcells at global route
+     - 0
+     - part 60%, top 72%
+     - record 22
+   * - 23
+     - wcb_top
+     - repair round, default rule on the clock nets
+     - -62.7 (sign-off -35.1)
+     - -299
+     - +11.9 (sign-off test -221)
+     - 1,579 congested gcells
+     - 0
+     - 72%
+     - record 22
+   * - 24
+     - wcb_top
+     - repair round, test clock balanced at the clk_axi mux, second repair round
+     - -31.9 (sign-off -42.6)
+     - -73
+     - +12.2 (sign-off test -65)
+     - -
+     - 0
+     - 72%
+     - record 22
+   * - 25
+     - wcb_top
+     - repair round, scan_clk trunk, denser M8, three M9 straps
+     - -67.1 (sign-off -65.3)
+     - -7,492
+     - +11.7 (sign-off test -22)
+     - 1,241 congested gcells
+     - 0
+     - 72%
+     - record 22
+   * - 26
+     - both
+     - repair round and GDS of both levels: whole pad steps, partition M5 over memories
+     - part +6.9, top -16.8 (sign-off -13.7)
+     - top -531
+     - part +9.9, top +10.3 (sign-off test -64)
+     - part 458, top 939 congested gcells
+     - 0
+     - part 60%, top 72%
+     - record 22
+   * - 27
+     - wcb_top
+     - repair round and GDS, hold buffers at the first synchronizer stages
+     - -16.9 (sign-off -13.8)
+     - -532
+     - +10.3 (sign-off test -34)
+     - 939 congested gcells
+     - 0
+     - 72%
+     - record 22
+   * - 28
+     - wcb_part
+     - whole sign-off run of run 26: SIGNOFF PASS
+     - 54 of 54 slack items pass (+12.96)
+     - 0
+     - +9.59
+     - 0
+     - 0
+     - 60%
+     - record 22
+   * - 29
+     - wcb_top
+     - whole sign-off run of run 27, stopped: grid found VDD_WCB in four pieces
+     - -13.8 (run 27, --only slack)
+     - -
+     - -33.8 in shift and capture
+     - -
+     - -
+     - 72%
+     - record 22
+   * - 30
+     - wcb_top
+     - repair round and GDS, switched supply back on the top's M8 outside the partitions
+     - -57.1
+     - -3,038
+     - +12.0
+     - 969 congested gcells
+     - 0
+     - 72%
+     - record 22
+   * - 31
+     - wcb_top
+     - repair round of run 30 again, weak buffers made BUFx6f
+     - -21.2
+     - -3,284
+     - +12.1
+     - -
+     - 0
+     - 72%
+     - record 22
+   * - 32
+     - wcb_top
+     - whole sign-off run of run 31, stopped: its drop analysis read the partitions at 0 W
+     - -32.0 (sign-off)
+     - -
+     - -21.7 in shift and capture (sign-off)
+     - -
+     - -
+     - 72%
+     - record 22
+   * - 33
+     - wcb_top
+     - whole sign-off run of run 31: SIGNOFF OPEN on slack and ir
+     - -32.0 (sign-off)
+     - -6,099 (sign-off)
+     - -21.7 in shift and capture (sign-off)
+     - -
+     - 0 markers (422 windows)
+     - 72%
+     - record 22
