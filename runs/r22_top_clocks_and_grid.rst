@@ -245,4 +245,7 @@ level, and each of these checks' failing cases failed. The IR maps of runs
 A clean clone of commit b05bce8 ran ``.ci/run`` with an empty HOME and
 passed (exit 0): it rebuilt both levels through their repair rounds, and
 its top detailed route and partition repair round were byte for byte those
-built here (see section 5).
+built here (see section 5). A second clean clone, of commit 4cace10, passed
+``.ci/run`` as well (about 21 minutes), and both levels' repair-round DEFs
+were byte for byte those that runs 28 and 33 signed (md5 1400c3bb... for the
+partition, fb6e1c2e... for the top).
