@@ -30,3 +30,7 @@ macro_mw = { fakeram7_64x256 = 6.0, fakeregfile_64x64 = 2.0, fakeram7_64x21 = 1.
 [routing]
 top_layer = "M6"
 top_supply_layer = "M7"
+
+[[goal]]
+figure = "die_area_um2"
+max = 35832

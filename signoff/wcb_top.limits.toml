@@ -100,3 +100,7 @@ min = 1000
 [[goal]]
 figure = "bench_flush_latency_cycles"
 max = 13
+
+[[goal]]
+figure = "die_area_um2"
+max = 207283
