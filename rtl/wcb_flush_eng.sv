@@ -426,8 +426,15 @@ module wcb_flush_eng
     end
   end
 
+  // The register loads in every READY and SEND cycle, so that fg_send, a
+  // port, stays off the clock gate's enable. A READY cycle without fg_send
+  // loads the beat that the send would load, while fb_valid stays low.
+  logic beat_load;
+
+  assign beat_load = (state == FLUSH_READY) | (state == FLUSH_SEND);
+
   always_ff @(posedge clk) begin
-    if (send_beat) begin
+    if (beat_load) begin
       fb_addr        <= {line_tag, send_sector};
       fb_data        <= buffer_data[send_sector];
       fb_mask        <= buffer_mask[send_sector];

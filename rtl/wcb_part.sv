@@ -132,6 +132,7 @@ module wcb_part
   wcb_xb_in u_xb_in (
     .clk          (clk),
     .rst_n        (input_rst_n),
+    .test_mode    (test_mode),
     .xb_valid     (xb_valid),
     .xb_ready     (xb_ready),
     .xb_addr      (xb_addr),

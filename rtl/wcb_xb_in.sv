@@ -6,6 +6,7 @@ module wcb_xb_in
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
 
   input  logic               xb_valid,
   output logic               xb_ready,
@@ -62,8 +63,11 @@ module wcb_xb_in
     end
   end
 
+  // The data loads on the registered ready alone, so no crossbar pin reaches
+  // the clock gate's enable. While ready is high the register is empty or its
+  // write leaves in the same cycle, so a cycle without a write loses nothing.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (xb_ready) begin
       in_addr   <= xb_addr;
       in_data   <= xb_data;
       in_be     <= xb_be;
@@ -166,5 +170,31 @@ module wcb_xb_in
   end
 
   assign empty = ~in_valid & (skid_count == 2'd0);
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  // Checks start once the reset has been low for eight cycles, and stop
+  // while test_mode is high, as in the other units.
+  logic [7:0] reset_history = '0;
+  logic       reset_seen    = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (test_mode !== 1'b0) begin
+      reset_history <= '0;
+      reset_seen    <= 1'b0;
+    end else begin
+      reset_history <= {reset_history[6:0], ~rst_n};
+      if (&reset_history) begin
+        reset_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      ready_frees_input : assert (~(xb_ready & in_valid & ~in_leaves));
+    end
+  end
 
 endmodule
