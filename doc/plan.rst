@@ -680,15 +680,19 @@ The asynchronous inputs are bounded by a maximum delay with no hold check
 instead of a port budget.
 
 The partition is timed on its own, so each path that crosses its boundary is
-split between the levels as listed below. The crossbar paths leave 40 ps to
-the top for the south strip, and the north-edge paths, which run flip-flop to
-flip-flop, give each level half the period.
+split between the levels as listed below. Each crossbar input meets a plain
+register next to the south edge, so the partition needs little of the
+period there. The crossbar paths leave the top 150 ps (inputs) and 100 ps
+(ready) for the south strip: the port buffer, the ready clamp, hold buffers
+in test mode and the 5% derates on port references that are clocked as deep
+as the registers. The north-edge paths, which run flip-flop to flip-flop,
+give each level half the period.
 
 =============  =====================  ===========================  ======================
 Pins           Delay at the pin       Left inside the partition    Top side
 =============  =====================  ===========================  ======================
-xb_* inputs    input 370 ps           276.7 ps to the register     40 ps from the port
-xb_ready       output 340 ps          306.7 ps from the flop       40 ps to the port
+xb_* inputs    input 480 ps           166.7 ps to the register     150 ps from the port
+xb_ready       output 400 ps          246.7 ps from the flop       100 ps to the port
 north outputs  output 333 ps          313 ps from the flop         333 ps to the register
 north inputs   input 333 ps           313 ps to the register       333 ps from the flop
 =============  =====================  ===========================  ======================
