@@ -6,12 +6,16 @@ PART           := $(BUILD)/wcb_part
 TOP            := $(BUILD)/wcb_top
 PICTURE         = LEVEL=$(1) STAGE=$(2) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/image.tcl
 
-# Every stage reads the settings of both levels, and each stage its own
-# scripts besides.
-LAYOUT_SETTINGS   := flow/load.tcl flow/slice.tcl flow/wcb_part.tcl flow/wcb_top.tcl tools/layout_hook.tcl
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/bands.tcl flow/scan_swap.tcl \
-                     $(wildcard flow/macros_*.tcl flow/grid_*.tcl flow/pins_*.tcl)
+# Every stage reads the shared settings and those of its own level, and each
+# stage its own scripts besides. A level's own scripts carry its name, so a
+# change at one level leaves the other's stages standing.
+LAYOUT_SETTINGS    = flow/load.tcl flow/slice.tcl flow/$(1).tcl tools/layout_hook.tcl
+FLOORPLAN_SCRIPTS  = flow/floorplan.tcl flow/bands.tcl flow/scan_swap.tcl \
+                     $(wildcard flow/macros_$(1).tcl flow/grid_$(1).tcl flow/pins_$(1).tcl)
 REPORT_SCRIPTS    := flow/report.tcl flow/slvt_limit.tcl flow/output_aim.tcl
+
+# The stage rules name their level's scripts through the stem.
+.SECONDEXPANSION:
 
 # The partition's timing views are written from this stage. The clock tree
 # stage lets the top start early, but its insertion delay differs from the
@@ -39,24 +43,25 @@ $(TOP)/synth.v: $(call stamps,$(RTL_FILES) tools/synth.tcl $(wildcard constraint
 # ----------------------------------------------------------------------------
 # Each stage writes LEVEL/STAGE.odb with a DEF, a netlist and a report of
 # the same name.
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $(call stamps,$(LAYOUT_SETTINGS) $(FLOORPLAN_SCRIPTS))
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $$(call stamps,$$(call LAYOUT_SETTINGS,$$*) $$(call FLOORPLAN_SCRIPTS,$$*))
 	LEVEL=$* $(PNR) flow/floorplan.tcl
 
 $(BUILD)/%/place.odb: $(BUILD)/%/floorplan.odb \
-                      $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl \
-                        $(wildcard flow/clocks_*.tcl))
+                      $$(call stamps,$$(call LAYOUT_SETTINGS,$$*) $(REPORT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl \
+                        $$(wildcard flow/clocks_$$*.tcl))
 	LEVEL=$* $(PNR) flow/place.tcl
 
 $(BUILD)/%/cts.odb: $(BUILD)/%/place.odb \
-                    $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/cts.tcl $(wildcard flow/tree_*.tcl flow/balance_*.tcl))
+                    $$(call stamps,$$(call LAYOUT_SETTINGS,$$*) $(REPORT_SCRIPTS) flow/cts.tcl \
+                      $$(wildcard flow/tree_$$*.tcl flow/balance_$$*.tcl))
 	LEVEL=$* $(PNR) flow/cts.tcl
 
 $(BUILD)/%/route.odb: $(BUILD)/%/cts.odb \
-                      $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/route.tcl $(wildcard flow/balance_*.tcl))
+                      $$(call stamps,$$(call LAYOUT_SETTINGS,$$*) $(REPORT_SCRIPTS) flow/route.tcl $$(wildcard flow/balance_$$*.tcl))
 	LEVEL=$* $(PNR) flow/route.tcl
 
 $(BUILD)/%/final.odb: $(BUILD)/%/route.odb \
-                      $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/final.tcl)
+                      $$(call stamps,$$(call LAYOUT_SETTINGS,$$*) $(REPORT_SCRIPTS) flow/final.tcl)
 	LEVEL=$* $(PNR) flow/final.tcl
 
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb $(call stamps,flow/image.tcl)
@@ -121,7 +126,7 @@ floorplan-check-case: $(PART)/place.odb
 PYTHON_EXE ?= python3
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/final.odb \
-                    $(call stamps,$(LAYOUT_SETTINGS) $(REPORT_SCRIPTS) flow/eco.tcl $(wildcard flow/balance_*.tcl))
+                    $$(call stamps,$$(call LAYOUT_SETTINGS,$$*) $(REPORT_SCRIPTS) flow/eco.tcl $$(wildcard flow/balance_$$*.tcl))
 	LEVEL=$* $(PNR) flow/eco.tcl
 
 $(BUILD)/%/eco.gds: $(BUILD)/%/eco.odb $(call stamps,flow/gds.py)

@@ -96,8 +96,10 @@ set report_paths  10
 # ---------------------------------------------------------------------------
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size     24
-set clock_cluster_diameter 40
+# Larger clusters take a third of the tree's buffers away and 10 ps of its
+# mean insertion (placement of run 34: 1,051 against 1,618 buffers).
+set clock_cluster_size     40
+set clock_cluster_diameter 50
 set hold_margin            6
 
 # ---------------------------------------------------------------------------
