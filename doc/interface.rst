@@ -134,7 +134,7 @@ scan_clk       in   1                       Scan clock, 10 ns
 scan_in        in   36     scan_clk         Scan chain inputs
 scan_out       out  36     scan_clk  0      Scan chain outputs, 0 in the RTL because chains are stitched after synthesis
 mbist_start    in   1      clk_core         A rising edge requests one memory self-test run
-mbist_done     out  1      clk_core  0      The last run has ended, high until the next run starts
+mbist_done     out  1      clk_core  0      The last run has ended, high until the next request is taken
 mbist_fail     out  1      clk_core  0      The last run found a fault, valid while mbist_done is high
 =============  ===  =====  ========  =====  ===========================================
 
@@ -227,32 +227,39 @@ The power controller switches the partitions off and on in a closed four-phase
 handshake with the chip's switch controller. Its states are reported in
 STATUS.POWER_STATE, and the specification, section 4.4, gives the state table.
 The normal sequence is shown below, with cycle numbers counted in clk_core.
-The cycles of the partition reset and the isolation are those seen at the
-partition pins and at the clamps, after their per-partition registers.
+The cycles of the partition reset, the clock gates and the isolation are
+those seen at the partition pins and at the clamps, after their per-partition
+registers.
 
-=====  ==============  ==========================================================
-Step   Cycle           Event
-=====  ==============  ==========================================================
-1      n               pm_sleep_req is high in AWAKE, and the state becomes DRAIN
-2      n+4 at latest   Every crossbar ready is low, and every entry is being flushed
-3      i               Every partition is idle with no flush outstanding. Isolation is applied, pm_awake falls and the state becomes OFF_REQ
-4      i+1 to i+8      Partition reset is asserted while the partition clocks still run, the clocks stop, and pm_off_req rises by cycle i+8
-5                      The chip switches VDD_WCB off and pm_rail_good falls
-6                      The synchronized pm_rail_good is low, and the state becomes OFF
-7                      The chip lowers pm_sleep_req, switches the rail on, and pm_rail_good rises
-8      w               The synchronized pm_rail_good is high with pm_sleep_req low. The state becomes WAKE, pm_off_req falls, and the partition clocks run from w+1 with reset held
-9      w+16            Partition reset is released
-10     w+20            Isolation is removed, pm_awake rises and the state becomes AWAKE
-=====  ==============  ==========================================================
+=====  ======  ==================================================================
+Step   Cycle   Event
+=====  ======  ==================================================================
+1      n       pm_sleep_req rises in AWAKE, and the state becomes DRAIN in n+2
+2      n+4     Every crossbar ready is low, and fg_drain has been high at every partition since n+3
+3      i       Every partition has reported st_idle (section 5.4), read from cycle 6 of DRAIN on. The state becomes OFF_REQ and pm_awake falls
+4      i+1     Isolation is applied at the clamps
+5      i+2     Partition reset is asserted while the partition clocks still run
+6      i+5     The partition clock gates close, so edge i+5 is the last partition clock edge
+7      i+6     pm_off_req rises
+8              The chip switches VDD_WCB off and pm_rail_good falls
+9              The synchronized pm_rail_good is low, and the state becomes OFF
+10             The chip lowers pm_sleep_req, switches the rail on, and raises pm_rail_good once the rail has settled
+11     w       The synchronized pm_rail_good is high with pm_sleep_req low. The state becomes WAKE, pm_off_req falls, and the partition clocks run from w+1 with reset held
+12     w+16    Partition reset is released
+13     w+20    Isolation is removed, pm_awake rises and the state becomes AWAKE
+=====  ======  ==================================================================
 
 The chip must keep to the following rules, because the controller relies on
 them:
 
 - pm_sleep_req may fall at any time before the chip has seen pm_off_req high.
-  In DRAIN the drain then ends and the readies return without isolation. In
-  OFF_REQ before pm_off_req has risen, the partitions are already isolated,
-  so the controller runs the power-on sequence of steps 8 to 10 without
-  requesting the off.
+  The controller samples it through one register, so a fall at the pin in
+  cycle c acts in cycle c+1. In DRAIN the drain then ends and the readies
+  return without isolation. In OFF_REQ the partitions are already isolated.
+  A fall at the pin in cycle i+4 or earlier cancels the off, and the
+  controller runs the power-on sequence of steps 11 to 13 without raising
+  pm_off_req. A fall in cycle i+5 comes too late, so pm_off_req rises in
+  i+6, the switch-off of steps 8 and 9 completes, and the power-on follows.
 - Once it has seen pm_off_req high, the chip holds pm_sleep_req high until
   pm_rail_good has fallen, across a core reset of the block as well.
 - The switch completes every off that pm_off_req has requested, even if
@@ -272,7 +279,7 @@ From the cycle in which isolation is applied until it is removed, the
 partitions can be unpowered and their outputs unknown. No output of the top
 and no register read is unknown in that time, because every partition output
 is clamped to zero. The partitions' flip-flops hold arbitrary values after
-power-on until the partition reset of step 8.
+power-on until the partition reset of step 11.
 
 3.6 Memory self-test
 --------------------
@@ -289,6 +296,15 @@ reset for 16 cycles, and the readies return. pm_awake stays high. A run takes
 at most 10,000 clk_core cycles from the end of the drain. Every write accepted
 before the hold is sent upward exactly once, and the stored lines are not
 otherwise affected.
+
+The results of a run stay until the next request is taken. Taking a request
+clears mbist_done, mbist_fail and the DONE, FAIL, PART_FAIL and FIFO_FAIL
+fields at once, even when the run itself must wait for AWAKE. A request
+arriving from the cycle in which a run starts until the cycle in which its
+results are captured is dropped, because that run serves it. A request that
+arrives after the capture, while the partitions are still held in reset at the
+end of the run, is taken. It clears the results just captured, and a new run
+follows once the state has returned to AWAKE.
 
 3.7 Test mode
 -------------
@@ -361,7 +377,7 @@ OCCUPANCY    [6:0]    PART0        RO      0      Valid entries in u_part0, 0 to
 OCCUPANCY    [14:8]   PART1        RO      0      Valid entries in u_part1
 OCCUPANCY    [22:16]  PART2        RO      0      Valid entries in u_part2
 OCCUPANCY    [30:24]  PART3        RO      0      Valid entries in u_part3
-STATUS       [6:0]    FIFO_LEVEL   RO      0      Beats in the FIFO, 0 to 64, not counting the output register
+STATUS       [6:0]    FIFO_LEVEL   RO      0      Beats in the FIFO, 0 to 65, up to 64 in the register files and one read out to the head, not counting the output register
 STATUS       [10:8]   POWER_STATE  RO      3      0 AWAKE, 1 DRAIN, 2 OFF_REQ, 3 OFF, 4 WAKE, 5 MBIST
 STATUS       [12]     DRAIN        RO      0      A drain is in progress (flush command, power or MBIST)
 STATUS       [13]     AWAKE        RO      0      Value of pm_awake
@@ -378,7 +394,7 @@ MBIST        [0]      DONE         RO      0      Same as mbist_done
 MBIST        [1]      FAIL         RO      0      Same as mbist_fail
 MBIST        [2]      BUSY         RO      0      A run is requested or running
 MBIST        [7:4]    PART_FAIL    RO      0      Bit 4+p is set when u_partp failed
-MBIST        [8]      FIFO_FAIL    RO      0      The FIFO register files failed
+MBIST        [8]      FIFO_FAIL    RO      0      The FIFO register files failed, set in the run at the first failing compare
 ===========  =======  ===========  ======  =====  ==========================================
 
 The counters count events, so several in one cycle add. A read with a
@@ -410,7 +426,7 @@ MBIST_START  The request is registered by cycle 3
 AGE_LIMIT    Reaches the partitions by cycle 3
 HIGH_WATER   Reaches the partitions by cycle 3
 CREDIT_INIT  Loaded into the credit counter at the next core reset only
-CLEAR        Counters and log read 0 from cycle 3. Events in cycles 0 to 2 may or may not be counted
+CLEAR        Counters and log are cleared at the end of cycle 1. An event that leaves a partition (``st_*``, section 5.1) in cycle -1 or earlier is cleared, and one from cycle 0 on is counted and can be logged
 ===========  ============================================================
 
 5. Partition interface
@@ -439,7 +455,7 @@ xb_poison        in   32            As xbN_poison
 xb_src           in   12            As xbN_src
 fq_cand          out  1      0      A flush candidate is offered
 fq_first         out  1      0      Every beat of the granted line is corrected and buffered
-fq_nbeats        out  3      0      Beats of the granted line, 1 to 4, valid while fq_first is high
+fq_nbeats        out  3      \-     Beats of the granted line, 1 to 4, valid while fq_first is high
 fq_occupancy     out  7      0      Valid entries, including one being flushed
 fg_grant         in   1             One-cycle pulse, flush the candidate
 fg_send          in   1             One-cycle pulse, send the buffered line
@@ -450,8 +466,8 @@ fb_addr          out  35     \-     Address bits [39:5] of the beat
 fb_data          out  256    \-     Corrected beat data
 fb_mask          out  32     \-     Valid bytes
 fb_poison        out  32     \-     Poisoned bytes after correction
-fb_last          out  1      0      Last beat of the line
-fb_line_poison   out  1      0      The line holds a poisoned byte, on every beat
+fb_last          out  1      \-     Last beat of the line
+fb_line_poison   out  1      \-     The line holds a poisoned byte, on every beat
 cfg_age_limit    in   8             AGE_LIMIT
 cfg_high_water   in   7             HIGH_WATER
 st_idle          out  1      0      Drain acknowledge (section 5.4)
@@ -488,19 +504,23 @@ T3    top       Grants are sent in grant order. The partition at the head of the
 T4    top       When a beat is on ``fb_*`` after the clamp in cycle b, the FIFO is empty and a credit is held, up_valid is high in b+1
 ====  ========  ===================================================================
 
-fq_cand is low from the cycle after fg_grant until the flushed entry is
-released. The entry is released when every read of its read set is done and
-its pending-op counts are zero, which may be before fg_send. fq_first rises
-only when every beat of the line is corrected and in the line buffer.
-fb_line_poison is the OR of the line's poison after correction and is the
-same on every beat. Each grant reserves 4 FIFO beats, and the beats that the
-line does not use are returned at its last beat, so the FIFO never overflows.
-The drain flag of a flush command clears when every partition reports
-fq_occupancy of 0 in the same cycle and no grant is outstanding.
+fq_cand is low from the cycle after fg_grant until the flushed entry has been
+released and the line's last beat has left on ``fb_*``, and it can be high
+again in the cycle after the later of the two. The entry is released when
+every read of its read set is done and its pending-op counts are zero, which
+may be before fg_send. fq_first rises only when every beat of the line is
+corrected and in the line buffer. fb_line_poison is the OR of the line's
+poison after correction and is the same on every beat. Each grant reserves 4
+FIFO beats, and the beats that the line does not use are returned at its last
+beat, so the FIFO never overflows. The drain flag of a flush command clears
+when every partition reports fq_occupancy of 0 in the same cycle and no grant
+is outstanding.
 
-Every grant is honoured. On fg_grant the partition flushes the entry at the
-head of its candidate order in cycle g, or its oldest valid entry when no
-reason holds any longer (for example after a power drain was withdrawn).
+Every grant is honoured. fg_grant in cycle g answers fq_cand of cycle g-1,
+and the partition flushes the entry that this fq_cand offered, which the
+candidate order of section 5.3 chose in cycle g-2. The entry is flushed even
+when its reason no longer holds in g (for example after a power drain was
+withdrawn).
 
 5.3 Candidate order
 -------------------
@@ -620,12 +640,14 @@ pm_awake rises. up_credit is ignored while the core is in reset.
 
 The clk_axi domain keeps running. CTRL, AGE_LIMIT, HIGH_WATER and CREDIT_INIT
 keep their values. A read of a clk_core register returns its reset value while
-the core is in reset. A FLUSH, MBIST_START or CLEAR written then is dropped,
-and the write itself completes with OKAY. The core leaves reset two or three
-cycles after rst_core_n rises, depending on when the synchronizer's first stage
-settles, so a command whose W handshake completes within 4 clk_core cycles
-after the rise may be dropped. A command completing from the fifth cycle on is
-always taken.
+the core is in reset. A FLUSH, MBIST_START or CLEAR whose W handshake
+completes before rst_core_n rises is dropped, and the write itself completes
+with OKAY. The core leaves reset two or three cycles after rst_core_n rises,
+depending on when the synchronizer's first stage settles, and a command stays
+visible to the core for two cycles after its handshake. A command whose W
+handshake completes within 4 clk_core cycles after the rise may therefore be
+taken or dropped. A command completing from the fifth cycle on is always
+taken.
 
 7.3 AXI reset alone
 -------------------
@@ -643,9 +665,9 @@ the reset is accepted once the synchronized reset has been released.
 -------------------
 
 The partition reset rst_n is a synchronous output of the power controller. It
-is low while the core is in reset, in OFF_REQ and OFF, in the first 16 cycles
-of WAKE, and for 16 cycles at the end of an MBIST run. In test mode it follows
-the test reset alone.
+is low while the core is in reset, from cycle i+2 of a switch-off until cycle
+w+16 of the power-on that follows (section 3.5), and for 16 cycles at the end
+of an MBIST run. In test mode it follows the test reset alone.
 
 8. Concurrent requests
 ======================
@@ -660,24 +682,33 @@ Case                                              Outcome
 Back-to-back writes to one line                   A write matched or allocated in cycle t is seen by the match in t+1, so the writes share one entry and merge in acceptance order
 Same sector in flight (X, Y, X in one lane)       The merge reads the newest of the two older merges of the same entry and sector instead of the macro, so the result equals the writes applied one by one
 Write to the line in the flush-start cycle        A write matched in the grant cycle g sees the entry not flushing, is merged ahead of the flush read and is sent in that flush. A write matched from g+1 on allocates a new entry
-Two entries of one line in one partition          They are flushed one at a time in age order, so the older entry's beats go upward first
+Two entries of one line in one partition          The second entry is allocated only once the first one's flush has started, and a partition flushes one entry at a time, so the older entry's beats go upward first
 Same line on two ports                            Each partition combines its own writes. The two lines reach the upward port in free order, and bytes written on both ports end in an order that is not defined
 FIFO full or no credit                            Beats wait in the FIFO. No grant is given without 4 reservable beats, so lines wait in the line buffers, entries fill and the readies fall. Nothing is dropped
+Candidates in several partitions at once          One grant per cycle in round-robin order, starting after the partition granted last (section 5.2, T2)
+Lines of two partitions ready to send             They are sent in grant order, the beats of each line in consecutive cycles, so beats of two lines never meet at the FIFO
+Credit returned in the cycle of a beat            Both count, so the number of credits held does not change
 Flush command during a drain                      The drain flag stays set and the drain goes on. Nothing else changes
+FLUSH written with ENABLE at 0                    The readies stay low and the drain empties every partition
+Flush command as the drain flag clears            The command wins, the flag stays set and a new drain starts
+AGE_LIMIT or HIGH_WATER written during a drain    The new value acts from cycle 3 (section 4.4). While fg_drain is high every entry is offered whatever the settings
 Flush command in OFF_REQ, OFF or WAKE             The clamped occupancies are 0, so the flag clears within a few cycles and no beat is sent
 Flush command under continuous writes             The drain goes on, flushing lines as they form, until every partition is empty in one cycle
 pm_sleep_req withdrawn during DRAIN               The controller returns to AWAKE without isolation, also when the partitions report idle in the same cycle. Lines already granted are sent and the rest stay buffered
-pm_sleep_req low in OFF_REQ before pm_off_req     No off is requested, and the power-on sequence runs once pm_rail_good is high
+pm_sleep_req low in OFF_REQ before pm_off_req     A fall at the pin by cycle i+4 of section 3.5 cancels the off, and the power-on sequence runs once pm_rail_good is high. A fall in cycle i+5 is served as a fall after pm_off_req has risen
 pm_sleep_req falls after pm_off_req has risen     The switch-off completes, and the power-on follows once pm_rail_good has fallen and risen
 Core reset in OFF_REQ or OFF                      pm_off_req is low during the reset. With pm_sleep_req still high the controller returns to OFF_REQ and raises pm_off_req again
 MBIST request with traffic                        The readies are held and every accepted write is sent upward before the run. The readies return after it
 MBIST request outside AWAKE                       The request waits and runs once AWAKE is reached with pm_sleep_req low
 MBIST request and pm_sleep_req together           The power request is served first, and the MBIST request waits
 pm_sleep_req during an MBIST run                  The run completes, and DRAIN follows from AWAKE
-MBIST request during a run                        It is merged into the run in progress
+MBIST request during a run                        A request from the start of a run until its results are captured is served by that run. One that arrives later, while the partitions are held in reset at the end of the run, clears the results and starts a new run from AWAKE (section 3.6)
+Several MBIST requests before a run starts        A rising edge of mbist_start and a write of MBIST_START in one cycle, or a request while one is pending, give one run
+ENABLE written during a power or MBIST hold       The readies stay low while the hold lasts and then follow ENABLE
 Write with no byte enable                         Accepted and dropped, with no entry, beat, count or log
 Write with address bits [4:0] not zero            The bits are ignored for the data and logged as received
+AXI read and write of one register together       When the AR handshake and the write fall on the same clk_axi edge, the read returns the value from before the write
 LINE_POISON changed with a line in flight         The option is applied per beat as given in section 4.4, so a line in flight can be sent partly under each value
-Poisoned writes in one cycle on two ports         Both are counted and the lower partition number is logged
-Error event in the cycle of a clear               Counted or not, as given in section 4.4
+Poisoned writes in one cycle on two ports         Both are counted. With the log empty, the lower partition number is logged
+Error event near a clear                          Cleared when it leaves its partition in cycle -1 or earlier of section 4.4, and counted and logged from cycle 0 on
 ================================================  ==============================================================
