@@ -40,6 +40,7 @@ all: place
 # Flow stages
 # ----------------------------------------------------------------------------
 include flow/flow.mk
+include flow/views.mk
 include tools/equiv.mk
 include checks/checks.mk
 include checks/signoff_extra.mk
