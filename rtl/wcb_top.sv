@@ -446,6 +446,19 @@ module wcb_top
   logic              drain_status;
   logic              awake_status;
 
+  // The occupancy that the registers read is staged once at clk_core,
+  // because the farthest partition's count has to cross about 700 um of the
+  // die to the register block, further than one period reaches.
+  logic [3:0][OCC_W-1:0] occupancy_stage;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      occupancy_stage <= '0;
+    end else begin
+      occupancy_stage <= fq_occupancy;
+    end
+  end
+
   wcb_axil_regs u_regs (
     .axi_clk            (axi_clk),
     .axi_rst_n          (axi_rst_n),
@@ -476,7 +489,7 @@ module wcb_top
     .cmd_flush          (cmd_flush),
     .cmd_mbist          (cmd_mbist),
     .cmd_err_clear      (cmd_err_clear),
-    .st_occupancy       (fq_occupancy),
+    .st_occupancy       (occupancy_stage),
     .st_fifo_level      (fifo_level),
     .st_pwr_state       (pwr_state),
     .st_drain           (drain_status),
