@@ -180,6 +180,24 @@ if {[info exists eco_test_data_ports]} {
   puts "eco: [llength [lsort -unique $first_stages]] first synchronizer stages got $eco_test_data_buffers hold buffers"
 }
 
+# Shift and capture run on scan_clk, whose tree reaches the registers about
+# 280 ps later than clk_core's, and the derates on that depth take more of
+# hold there than the functional constraints show (a trial on run 34's
+# partition views: -24 ps at the crossbar pins in shift at the fast corner).
+# On a level that names its test constraints, hold is repaired in each, and
+# the functional constraints come back for the rest of the round.
+if {[info exists eco_test_constraints]} {
+  foreach test_sdc $eco_test_constraints {
+    delete_clock -all
+    read_sdc $test_sdc
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  delete_clock -all
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 # Hold repair can leave a few ends short, and each of those gets a buffer of
 # its own in front of its pin.
 set short_ends {}
