@@ -313,15 +313,76 @@ monitor added to a scratch copy of the line match, and in a flood of 200
 writes to one sector with the credits held, the highest count was 6. This
 rests on that reasoning and those runs, and no proof of it has been run.
 
-The top's mutant run (run 33) passed with five survivors, which no test has
-been written for yet: the AXI clear flag ``u_regs.clear_seen`` inverted
-(``wcb_axil_regs.sv``, line 181); bit 1 of the constant 4 in the held-beat
-sum of the flush scheduler inverted (``wcb_flush_sched.sv``, line 100);
-``test_mode_n`` held at 1 at a partition's reset select
-(``wcb_rst_ctrl.sv``, line 54); a partition clock gate's test enable held
-at 1 (``wcb_clock_gate.sv``, line 11); and the power controller's
-``mbist_finish`` arm never taken (``wcb_pwr_ctrl.sv``, line 247). The
-reset select and the test enable change behaviour only in test mode or in
-clock power, where the bench checks little; all five are gaps of the
-testbench, listed here and not yet closed.
+The top's mutant run (run 33) left five survivors. The testbench now
+catches three of them, and the other two reach no port of the top in any
+case that was tried.
 
+Two survivors act only in test mode, so the ``reset_core`` run ends with a
+part in capture mode. There ``test_mode`` is 1, ``scan_en`` is 0 and
+``scan_clk`` follows clk_core edge for edge, so both clock domains and every
+partition run on the test clock. The testbench checks the data, the credits
+and the AXI4-Lite handshakes there as in functional mode. The part writes a
+line on each port and a poisoned write on port 2, clears the error log over
+AXI4-Lite, and requires POISON_CNT and the log's valid bit to read 0
+afterwards. It then holds ``rst_core_n`` low for a single cycle, after which
+OCCUPANCY must read 0 and a flush command must send no beat, and it ends
+with random traffic and a drain. The checks fail on the following mutants:
+
+- ``u_regs.clear_seen`` inverted (``wcb_axil_regs.sv``, line 181). The edge
+  detector then passes only a command that is high for two cycles, while a
+  clk_axi register stays high for one cycle in test mode, so the clear is
+  lost. In functional mode the mutant only moves the clear by one clk_core
+  cycle, inside the window in which the interface specification (section
+  4.4) lets an event be counted or not, so no functional test can catch it.
+- ``test_mode_n`` held at 1 at the reset select of ``u_part1``
+  (``wcb_rst_ctrl.sv``, line 54). That partition then enters reset only
+  once the staged reset of the power controller has also fallen, two cycles
+  into a test reset, so a one-cycle test reset leaves it with its line,
+  which it sends at the flush.
+
+The partition reset at the end of an MBIST run (the ``mbist_finish`` arm,
+``wcb_pwr_ctrl.sv``, line 247) is seen through the lane phase, which
+restarts at every partition reset. The ``mbist`` run starts two runs from
+the pin in cycles of opposite parity and measures the flush latency of a
+line of one write in lane 0 after each. A run that starts one cycle later
+ends one cycle later, and flush commands complete only in even cycles, so
+the two latencies must differ by one. They are 13 and 12 cycles, and both
+are 13 without the reset.
+
+The two remaining survivors of run 33 are listed below, with the evidence
+that neither reaches a port. Both were applied to a scratch copy of the RTL
+and run with every testbench run, and every output of the top matched the
+unmutated design in every cycle.
+
+- Bit 1 of the constant 4 in the held-beat sum of the flush scheduler
+  inverted (``wcb_flush_sched.sv``, line 100). A grant in flight then
+  counts as 6 beats, so the scheduler is more cautious and the FIFO cannot
+  overflow. When 55 or 56 of the 64 beats are held or reserved, a second
+  grant in consecutive cycles comes one cycle late, against rule T2 of the
+  partition interface. The FIFO then holds at least 39 beats, so the upward
+  port is paced by its credits and does not show the delay. The delay could
+  only let a third partition that asks in that very cycle go first, which
+  changes the order of lines from different partitions, and the testbench
+  does not judge that order. A further scratch run with the credits held
+  filled the FIFO to every level from 51 to 61 beats before a flush of all
+  four partitions and met that case 50 times, with the same outputs.
+- The test enable of ``u_part1``'s clock gate held at 1
+  (``wcb_clock_gate.sv``, line 11). The partition clock then runs while its
+  enable is low, which happens only in OFF_REQ once the clocks have stopped,
+  in OFF, and from a core reset until WAKE. The partition is held in reset
+  and clamped at those times, and every power-on runs 16 cycles of reset
+  with the clock on before the clamps open. A monitor on the scratch copy
+  counted the edges from the ninth cycle on, once the testbench's reset has
+  acted. It found 1,258 of them in the ``power`` run, the most of any run,
+  each with the partition in reset and isolated. The extra edges cost only
+  clock power.
+
+The mutant draw on the current RTL also picks the load enable of the
+partition's beat register held at 1 for ``fb_poison`` (``wcb_flush_eng.sv``,
+line 437), which survives as well. The register then also loads outside the
+READY and SEND states, while ``fb_valid`` is low and nothing in the top
+takes the beat. Applied to the scratch copy, it too left every output of the
+top unchanged in every cycle of every testbench run.
+
+Like the pending count above, these survivors rest on reasoning and scratch
+runs, and no proof of them has been run.

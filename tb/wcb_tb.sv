@@ -11,14 +11,17 @@ module wcb_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  real    period_ns = 0.6667;
-  logic   clk_core  = 1'b0;
-  logic   clk_axi   = 1'b0;
-  longint cycle     = 0;
+  real    period_ns   = 0.6667;
+  logic   clk_core    = 1'b0;
+  logic   clk_axi     = 1'b0;
+  longint cycle       = 0;
+  bit     capture_run = 0;
 
   // clk_axi toggles on every clk_core rising edge, so its rising edges line
   // up with every other clk_core rising edge. Edge times are computed from
-  // the start to avoid drift from rounding the half period.
+  // the start to avoid drift from rounding the half period. In a capture run
+  // scan_clk follows clk_core edge for edge, so the cycle engine below also
+  // serves the design on its test clock.
   initial begin
     real    half;
     longint edges;
@@ -30,10 +33,14 @@ module wcb_tb;
       #(edges * half - $realtime);
       clk_core = 1'b1;
       clk_axi  = ~clk_axi;
+      if (capture_run)
+        scan_clk = 1'b1;
       cycle++;
       edges++;
       #(edges * half - $realtime);
       clk_core = 1'b0;
+      if (capture_run)
+        scan_clk = 1'b0;
     end
   end
 
@@ -316,6 +323,12 @@ module wcb_tb;
     return axi_reset_cycles >= 9;
   endfunction
 
+  // Scan chains hold arbitrary values while they shift, so the port checks
+  // rest then. Capture runs the design on scan_clk and is checked in full.
+  function automatic bit scan_shifting();
+    return test_mode && !capture_run;
+  endfunction
+
   // ==========================================================================
   // Stimulus helpers
   // ==========================================================================
@@ -394,7 +407,8 @@ module wcb_tb;
 
   // Inputs change on the falling clk_core edge and outputs are sampled a
   // quarter period later, so a sample shows what the next rising edge takes.
-  // AXI inputs change only in the first clk_core cycle of a clk_axi cycle.
+  // AXI inputs change only in the first clk_core cycle of a clk_axi cycle,
+  // except in capture, where both domains run on scan_clk.
   always @(negedge clk_core) begin
     real settle;
     settle = period_ns / 4.0;
@@ -403,7 +417,7 @@ module wcb_tb;
     drive_ports();
     drive_credit();
     drive_switch();
-    if (axi_phase_high)
+    if (axi_phase_high || capture_run)
       drive_axi();
 
     #(settle);
@@ -412,7 +426,7 @@ module wcb_tb;
     sample_ports();
     sample_beat();
     sample_credit();
-    if (!axi_phase_high)
+    if (!axi_phase_high || capture_run)
       sample_axi();
     check_resets();
     check_power();
@@ -427,7 +441,7 @@ module wcb_tb;
     for (int p = 0; p < 4; p++) begin
       if (xb_stream[p] && !xb_busy[p] && xb_queue[p].size() == 0)
         push_stream_write(p);
-      if (!xb_busy[p] && xb_queue[p].size() != 0 && rst_core_n && !test_mode) begin
+      if (!xb_busy[p] && xb_queue[p].size() != 0 && rst_core_n && !scan_shifting()) begin
         if (xb_idle_pct[p] == 0 || rand_below(100) >= xb_idle_pct[p]) begin
           xb_current[p] = xb_queue[p].pop_front();
           xb_busy[p]    = 1;
@@ -444,7 +458,7 @@ module wcb_tb;
 
   task automatic sample_ports();
     for (int p = 0; p < 4; p++) begin
-      if (!checks_on || test_mode)
+      if (!checks_on || scan_shifting())
         continue;
       if (xb_valid[p] && xb_ready[p] === 1'b1) begin
         // No port takes a write from pm_off_req until pm_awake is back
@@ -472,7 +486,7 @@ module wcb_tb;
   task automatic drive_credit();
     bit give;
     give = 0;
-    if (rst_core_n && !test_mode && credit_due.size() != 0 && credit_due[0] <= cycle) begin
+    if (rst_core_n && !scan_shifting() && credit_due.size() != 0 && credit_due[0] <= cycle) begin
       case (credit_mode)
         CREDIT_FREE:    give = 1;
         CREDIT_TRICKLE: give = (cycle % trickle_period) == 0;
@@ -493,7 +507,7 @@ module wcb_tb;
   // cycles earlier is still unspent.
   task automatic sample_beat();
     int unsigned early_credits;
-    if (!checks_on || test_mode)
+    if (!checks_on || scan_shifting())
       return;
     early_credits = credit_base + returned_hist[(cycle - 3) % 8];
     if (line_open_at_port && up_valid !== 1'b1 && rst_core_n && early_credits > beats_since_reset)
@@ -621,7 +635,7 @@ module wcb_tb;
   endtask
 
   task automatic sample_axi();
-    if (!checks_on || test_mode)
+    if (!checks_on || scan_shifting())
       return;
 
     // channel handshakes
@@ -848,7 +862,7 @@ module wcb_tb;
   endtask
 
   task automatic check_unknown();
-    if (!checks_on || test_mode || core_reset_cycles > 0 || axi_reset_cycles > 0)
+    if (!checks_on || scan_shifting() || core_reset_cycles > 0 || axi_reset_cycles > 0)
       return;
     if ($isunknown({xb_ready, up_valid, pm_off_req, pm_awake, mbist_done, mbist_fail}))
       fail("unknown value at a control output");
@@ -1125,6 +1139,7 @@ module wcb_tb;
     axi_b_hold          = 0;
     axi_r_hold          = 0;
     scan_clock_run      = 0;
+    capture_run         = 0;
     order_on            = 0;
     clear_order();
     expected_corr       = 0;
@@ -1405,6 +1420,93 @@ module wcb_tb;
       end
     push_random(50, 24, 300);
     wait_ports();
+    drain();
+
+    test_capture();
+    push_random(50, 24, 700);
+    wait_ports();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Capture mode
+  // ------------------------------------------------------------------------
+  // Test mode is entered and left with both resets held, because the clock
+  // muxes can give clk_axi a short cycle as they switch.
+  task automatic enter_capture();
+    rst_core_n   = 1'b0;
+    axil_aresetn = 1'b0;
+    step(2);
+    capture_run = 1;
+    test_mode   = 1'b1;
+    step(10);
+    apply_axi_reset();
+    apply_core_reset();
+    rst_core_n   = 1'b1;
+    axil_aresetn = 1'b1;
+    wait_awake();
+    step(4);
+  endtask
+
+  task automatic leave_capture();
+    rst_core_n   = 1'b0;
+    axil_aresetn = 1'b0;
+    step(10);
+    test_mode   = 1'b0;
+    capture_run = 0;
+    step(10);
+    apply_axi_reset();
+    apply_core_reset();
+    rst_core_n   = 1'b1;
+    axil_aresetn = 1'b1;
+    wait_awake();
+    step(4);
+  endtask
+
+  // In test mode the clk_axi registers run on the core's clock, so a
+  // register command lasts one cycle instead of two, and the partition reset
+  // follows rst_core_n with no synchronizer and no staging.
+  task automatic test_capture();
+    bit [39:0] poison_addr;
+
+    phase("Capture mode: writes, a poisoned write and the error clear");
+    enter_capture();
+    axi_write(REG_AGE_LIMIT, 0);
+    expect_reg(REG_POISON_CNT, 0);
+    for (int p = 0; p < 4; p++)
+      push_write(p, sector_addr(p, 500, p), rand_be());
+    poison_addr = sector_addr(2, 501, 1);
+    push_write(2, poison_addr, 32'h0000_ff00, 32'h0000_0100);
+    wait_ports();
+    step(10);
+    expect_reg(REG_OCCUPANCY, 32'h0102_0101);
+    expect_reg(REG_POISON_CNT, 1);
+    expect_reg(REG_ERR_ADDR_LO, poison_addr[31:0]);
+    expect_reg(REG_ERR_ADDR_HI, 32'h8020_0092, 32'h8030_00ff);
+    axi_write(REG_ERR_CLEAR, 1);
+    expect_reg(REG_POISON_CNT, 0);
+    expect_reg(REG_ERR_ADDR_HI, 0, 32'h8000_0000);
+
+    // Every partition must take a reset of a single scan_clk cycle, so the
+    // lines written above are lost and a flush finds nothing.
+    phase("Capture mode: a test reset of one cycle clears every partition");
+    rst_core_n = 1'b0;
+    step();
+    rst_core_n = 1'b1;
+    apply_core_reset();
+    wait_awake();
+    step(4);
+    expect_reg(REG_OCCUPANCY, 32'h0);
+    flush_command();
+    step(40);
+    if (beats_since_reset != 0)
+      fail($sformatf("%0d beats sent after a one-cycle test reset", beats_since_reset));
+
+    phase("Capture mode: traffic with poison and a flush command");
+    push_random(60, 8, 520, 10);
+    wait_ports();
+    drain();
+    expect_reg(REG_OCCUPANCY, 32'h0);
+    leave_capture();
   endtask
 
   // rst_core_n rises in cycle rise and a write of value to CTRL completes its
@@ -2230,11 +2332,52 @@ module wcb_tb;
   // ------------------------------------------------------------------------
   // mbist
   // ------------------------------------------------------------------------
+  // The run starts in a cycle of the given parity, which is also the phase
+  // of clk_axi.
+  task automatic pin_mbist_run(int parity);
+    bit     done_fell;
+    longint start;
+    while (cycle % 2 != parity)
+      step();
+    mbist_start = 1'b1;
+    step();
+    mbist_start = 1'b0;
+    done_fell = 0;
+    start     = cycle;
+    while (!(done_fell && mbist_done === 1'b1 && xb_ready === 4'b1111) && cycle - start < 30000) begin
+      if (mbist_done !== 1'b1)
+        done_fell = 1;
+      step();
+    end
+    if (!done_fell || mbist_done !== 1'b1 || xb_ready !== 4'b1111)
+      fail("MBIST from the pin did not run to the end");
+  endtask
+
+  // Flush latency of a line of one write, measured as in the latency run
+  task automatic one_write_latency(bit [39:0] addr, bit [31:0] be, output int latency);
+    longint start;
+    push_write(0, addr, be);
+    wait_ports();
+    step(40);
+    first_beat_armed = 1;
+    flush_command();
+    start = cycle;
+    while (first_beat_armed && cycle - start < 200)
+      step();
+    if (first_beat_armed) begin
+      fail("no beat after the flush command");
+      first_beat_armed = 0;
+    end
+    latency = int'(first_beat_mark - wr_done_cycle);
+    wait_out(300);
+  endtask
+
   task automatic test_mbist();
     bit [31:0]   value;
     bit          done_fell;
     longint      start;
     int unsigned count;
+    int          latency_after_run [2];
 
     phase("From the register while idle");
     axi_write(REG_CTRL, {28'd0, 1'b1, 1'b0, shadow_line_poison, shadow_enable});
@@ -2243,6 +2386,24 @@ module wcb_tb;
     expect_reg(REG_MBIST, 32'h1, 32'h1f7);
     if (mbist_fail !== 1'b0)
       fail("mbist_fail high after a clean self-test");
+
+    // A run from the pin that starts one cycle later ends one cycle later,
+    // and so does the partition reset that closes it. Lane phases restart
+    // from that reset, and flush commands complete only in even cycles, so a
+    // one-sector line in lane 0 flushes one cycle sooner or later after the
+    // second run than after the first.
+    phase("Lane phase set by the partition reset at the end of a run");
+    for (int start_parity = 0; start_parity < 2; start_parity++) begin
+      pin_mbist_run(start_parity);
+      one_write_latency(sector_addr(0, 60 + start_parity, 0), 32'h0000_00ff,
+                        latency_after_run[start_parity]);
+      $display("mbist: run started in a cycle of parity %0d, lane 0 flush latency %0d after it",
+               start_parity, latency_after_run[start_parity]);
+    end
+    if (latency_after_run[0] - latency_after_run[1] != 1 &&
+        latency_after_run[1] - latency_after_run[0] != 1)
+      fail($sformatf("flush latencies %0d and %0d after runs started one cycle apart",
+                     latency_after_run[0], latency_after_run[1]));
 
     // The first March element writes zeros, so one of those writes stores a
     // flipped bit that the next element reads back.
