@@ -32,23 +32,30 @@ set core [at_mean_arrival clk_core]
 # boundary is then split as below, with 20 ps of uncertainty inside.
 #
 #   pins            top side                        delay at pin   inside
-#   xb_* inputs     330 ps outside, 150 ps strip    480 ps         166.7 ps
+#   xb_* inputs     330 ps outside, 110 ps strip    440 ps         206.7 ps
+#   xb_valid        330 ps outside, 90 ps strip     420 ps         226.7 ps
 #   xb_ready        300 ps outside, 100 ps strip    400 ps         246.7 ps
 #   north inputs    333.4 ps from the top's flop    333.4 ps       313.3 ps
 #   north outputs   333.4 ps to the top's flop      333.4 ps       313.3 ps
 #
 # Each crossbar pin meets a plain register, or the ready flop, next to the
-# south edge. The top's strip covers the port buffer, the ready clamp, the
-# wire across the 8 um south strip, its hold buffers in test mode and the
-# derates on a port reference clocked as deep as the registers. North-edge
-# paths run flop to flop, half the period a side.
+# south edge. The input path also holds the hold buffers for the 20 ps
+# minimum, about 85 ps at the slow corner (run 34), so it keeps 206.7 ps.
+# The top's strip covers the port buffer, the ready clamp, the wire across
+# the 8 um south strip, its hold buffers in test mode and the derates on a
+# port reference clocked as deep as the registers. North-edge paths run
+# flop to flop, half the period a side.
 
 # ----------------------------------------------------------------------------
 # Crossbar write port
 # ----------------------------------------------------------------------------
 set crossbar_in [get_ports {xb_valid xb_addr xb_data xb_be xb_poison xb_src}]
-set_input_delay  {*}$core -max 480 $crossbar_in
+set_input_delay  {*}$core -max 440 $crossbar_in
 set_input_delay  {*}$core -min  20 $crossbar_in
+# xb_valid reaches the registered ready through five gates, from a register
+# next to the south edge that the tree clocks about 50 ps before the mean
+# (run 37: -4.4 ps), so it takes 20 ps more of the top's strip.
+set_input_delay  {*}$core -max 420 [get_ports xb_valid]
 set_output_delay {*}$core -max 400 [get_ports xb_ready]
 set_output_delay {*}$core -min   0 [get_ports xb_ready]
 

@@ -232,9 +232,10 @@ therefore drained oldest first.
 
 The entry is released when every read of its read set is done and its
 pending-op counts are zero. Release can come before the line has been sent,
-because the line buffer holds the data. The partition can offer its next
-candidate after the release, and the top grants it once the previous line has
-left the partition.
+because the line buffer holds the data. The partition offers its next
+candidate in the cycle after both the release and the last beat of the line
+on ``fb_*``, so a grant always finds the previous line gone from the
+partition.
 
 4. Top
 ======
@@ -291,8 +292,8 @@ spare         27    Written as zero
 ============  ====  ==========================================
 
 A bypass takes a beat straight to the output register when the FIFO is empty.
-The upward port sends a beat whenever it holds a credit, from an 8-bit credit
-counter loaded with CREDIT_INIT while the core is in reset. With CTRL.LINE_POISON
+The upward port sends a beat whenever it holds a credit, from a 9-bit credit
+counter loaded with the 8-bit CREDIT_INIT while the core is in reset. With CTRL.LINE_POISON
 set, the output register takes up_poison equal to the mask for a beat whose
 line-poison bit is set. The option is applied per beat, so it needs no wait in
 the top and the bypass stays in use.
@@ -306,8 +307,8 @@ clk_core registers in ``wcb_err_log``, because lane events are one-cycle
 clk_core pulses that a clk_axi register would miss in every other cycle. The
 slave reads every clk_core register over the synchronous clk_core to clk_axi
 path. A command bit (FLUSH, MBIST_START, CLEAR) is high for one clk_axi cycle,
-which the core sees for two cycles. Every command is idempotent, so the core
-needs no edge detector for them.
+which the core sees for two cycles. The core acts on its rising edge only,
+so each write of a command acts once.
 
 4.4 Power controller
 --------------------
@@ -682,8 +683,9 @@ instead of a port budget.
 The partition is timed on its own, so each path that crosses its boundary is
 split between the levels as listed below. Each crossbar input meets a plain
 register next to the south edge, so the partition needs little of the
-period there. The crossbar paths leave the top 150 ps (inputs) and 100 ps
-(ready) for the south strip: the port buffer, the ready clamp, hold buffers
+period there. The crossbar paths leave the top 110 ps (inputs, 90 ps for
+``xb_valid``, which feeds the registered ready) and 100 ps (ready) for the
+south strip: the port buffer, the ready clamp, hold buffers
 in test mode and the 5% derates on port references that are clocked as deep
 as the registers. The north-edge paths, which run flip-flop to flip-flop,
 give each level half the period.
@@ -691,7 +693,8 @@ give each level half the period.
 =============  =====================  ===========================  ======================
 Pins           Delay at the pin       Left inside the partition    Top side
 =============  =====================  ===========================  ======================
-xb_* inputs    input 480 ps           166.7 ps to the register     150 ps from the port
+xb_* inputs    input 440 ps           206.7 ps to the register     110 ps from the port
+xb_valid       input 420 ps           226.7 ps to the ready flop   90 ps from the port
 xb_ready       output 400 ps          246.7 ps from the flop       100 ps to the port
 north outputs  output 333 ps          313 ps from the flop         333 ps to the register
 north inputs   input 333 ps           313 ps to the register       333 ps from the flop
