@@ -52,16 +52,20 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------------------
 # Clock gates
 # ---------------------------------------------------------------------------
-set gate_master [[ord::get_db] findMaster $clock_gate_cell]
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [[$inst getMaster] getName]
-  if {[string match ICG* $name] && $name ne $clock_gate_cell} {
-    $inst swapMaster $gate_master
-    incr swapped
+# The RTL gives ICGx1 gates, which the tree builder cannot size. On a level
+# that names a clock gate cell, each becomes that cell before the tree.
+if {[info exists clock_gate_cell]} {
+  set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name] && $name ne $clock_gate_cell} {
+      $inst swapMaster $gate_master
+      incr swapped
+    }
   }
+  puts "clock: $swapped clock gates made $clock_gate_cell"
 }
-puts "clock: $swapped clock gates made $clock_gate_cell"
 
 # ---------------------------------------------------------------------------
 # Clock tree

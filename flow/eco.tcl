@@ -140,19 +140,23 @@ set_case_analysis 0 [get_ports scan_en]
 
 repair_timing -setup -setup_margin $eco_setup_margin
 
-# In shift and capture every input may change right at the mean clock
-# arrival, 20 ps earlier than in functional mode, so hold is repaired to
-# that. The functional constraints are read again for the reports.
-set test_inputs [all_inputs]
-foreach clock [all_clocks] {
-  set test_inputs [delete_from_list $test_inputs [get_property $clock sources]]
-}
-foreach port [get_ports {test_mode scan_en}] {
-  set test_inputs [delete_from_list $test_inputs $port]
-}
-foreach clock [all_clocks] {
-  if {[get_name [get_property $clock sources]] eq $clock_port} {
-    set_input_delay {*}[at_mean_arrival [get_name $clock]] -min 0 $test_inputs
+# On a level that asks for it, every input may change right at the mean
+# clock arrival while hold is repaired, as in shift and capture, 20 ps
+# earlier than in functional mode. The functional setup stays in view, so
+# this pads the inputs only as far as setup allows. The functional
+# constraints are read again for the reports.
+if {[info exists eco_test_inputs_at_mean] && $eco_test_inputs_at_mean} {
+  set test_inputs [all_inputs]
+  foreach clock [all_clocks] {
+    set test_inputs [delete_from_list $test_inputs [get_property $clock sources]]
+  }
+  foreach port [get_ports {test_mode scan_en}] {
+    set test_inputs [delete_from_list $test_inputs $port]
+  }
+  foreach clock [all_clocks] {
+    if {[get_name [get_property $clock sources]] eq $clock_port} {
+      set_input_delay {*}[at_mean_arrival [get_name $clock]] -min 0 $test_inputs
+    }
   }
 }
 set hold_buffer BUFx2_ASAP7_75t_L
@@ -180,12 +184,9 @@ if {[info exists eco_test_data_ports]} {
   puts "eco: [llength [lsort -unique $first_stages]] first synchronizer stages got $eco_test_data_buffers hold buffers"
 }
 
-# Shift and capture run on scan_clk, whose tree reaches the registers about
-# 280 ps later than clk_core's, and the derates on that depth take more of
-# hold there than the functional constraints show (a trial on run 34's
-# partition views: -24 ps at the crossbar pins in shift at the fast corner).
-# On a level that names its test constraints, hold is repaired in each, and
-# the functional constraints come back for the rest of the round.
+# On a level that names its test constraints, hold is repaired in each test
+# mode's own constraints, with its own input budgets and test clock, and the
+# functional constraints come back for the rest of the round.
 if {[info exists eco_test_constraints]} {
   foreach test_sdc $eco_test_constraints {
     delete_clock -all
@@ -193,9 +194,15 @@ if {[info exists eco_test_constraints]} {
     set_propagated_clock [all_clocks]
     repair_timing -hold -hold_margin $eco_hold_margin
   }
+  puts "eco: hold repaired in [llength $eco_test_constraints] test modes"
   delete_clock -all
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+
+  # The test modes' hold repair sizes cells on functional paths too (run 36:
+  # -26.5 ps into the line match's clock-gate enables), so setup is repaired
+  # again, keeping the hold buffers.
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 }
 
 # Hold repair can leave a few ends short, and each of those gets a buffer of
@@ -214,9 +221,10 @@ puts "eco: [llength [lsort -unique $short_ends]] ends buffered after hold repair
 
 # On a level that asks for it, setup is repaired once more, since the hold
 # buffers lengthen paths that the first round had just met, and hold once
-# more after that.
+# more after that. The setup repair keeps every buffer, because it no longer
+# sees the hold of the test modes.
 if {[info exists eco_second_round] && $eco_second_round} {
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 

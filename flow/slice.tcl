@@ -44,10 +44,6 @@ set port_buffer     BUFx4_ASAP7_75t_L
 set clock_wire_layer  M5
 set macro_clock_pins  {clk wclk rclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
-# Synthesis and the RTL give ICGx1 gates, which the tree builder cannot size.
-# Each becomes this cell before the tree is built: 12 ps less mean insertion
-# in the partition at placement (242 against 254 ps, slow corner).
-set clock_gate_cell   ICGx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Detailed routing and fill

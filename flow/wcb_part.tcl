@@ -97,10 +97,17 @@ set report_paths  10
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # Larger clusters take a third of the tree's buffers away and 10 ps of its
-# mean insertion (placement of run 34: 1,051 against 1,618 buffers).
+# mean insertion (placement of run 34: 1,051 against 1,618 buffers), and the
+# routed partition then ended 28 ps closer to setup than with the stock 24
+# registers within 40 um (runs 40 and 41, final stage).
 set clock_cluster_size     40
 set clock_cluster_diameter 50
 set hold_margin            6
+# Test modes whose hold the repair round mends in their own constraints
+set eco_test_constraints   {constraints/wcb_part_shift.sdc constraints/wcb_part_capture.sdc}
+# Setup and hold are repaired a second time after the hold buffers, since the
+# line match's paths into its clock-gate enables end within a few ps of zero
+set eco_second_round       1
 
 # ---------------------------------------------------------------------------
 # Global routing
