@@ -139,3 +139,28 @@ upf-check-case: $(BUILD)/wcb_top/place.odb
 	sed -f tests/cases/upf_missing_partition.sed upf/wcb_top.upf > $(CHECK_CASES)/upf/wcb_top.upf
 	! cmp -s upf/wcb_top.upf $(CHECK_CASES)/upf/wcb_top.upf
 	! LAYOUT=$< UPF=$(CHECK_CASES)/upf/wcb_top.upf ISOLATIONS=2 $(PNR) checks/upf_check.tcl
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# Arrivals at the registers of each level's repair round in functional and
+# shift mode at both corners, and at the top the latency of each partition
+# pin with the arrival that it gives the partition's registers.
+CLOCKS := $(CHECKS)/clocks
+
+.PHONY: clock-report clock-report-case
+
+clock-report: $(BUILD)/wcb_part/eco.odb $(BUILD)/wcb_top/eco.odb
+	@mkdir -p $(CLOCKS)
+	for level in wcb_part wcb_top; do for mode in func shift; do for corner in slow fast; do \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner LAYOUT=$(BUILD)/$$level/eco.odb SPEF=$(BUILD)/$$level/eco.spef \
+	    REPORT=$(CLOCKS)/$${level}_$${mode}_$${corner}.rpt $(PNR) checks/clock_tree_report.tcl > $(CLOCKS)/$${level}_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -5 $(CLOCKS)/$${level}_$${mode}_$${corner}.log; exit 1; }; \
+	done; done; done
+	cat $(CLOCKS)/*.rpt
+
+clock-report-case: $(BUILD)/wcb_part/eco.odb
+	@mkdir -p $(CLOCKS)
+	! LEVEL=wcb_part MODE=func CORNER=slow LAYOUT=$< SPEF=$(BUILD)/wcb_part/eco.spef EDIT=tests/cases/clock_report_cut_clock.tcl \
+	  REPORT=$(CLOCKS)/case.rpt $(PNR) checks/clock_tree_report.tcl > $(CLOCKS)/case.log 2>&1
+	grep -q "reaches none" $(CLOCKS)/case.log
