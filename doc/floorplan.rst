@@ -224,13 +224,12 @@ The partition runs on ``VDD_WCB`` and ``VSS``, and the top on ``VDD`` and
    * - M8
      - none
      - over each partition 1.6 um ``VDD_WCB`` and ``VSS`` straps, each net
-       every 5.4 um, elsewhere 1.6 um straps of all three nets, each net
-       every 8.1 um
+       every 5.4 um, elsewhere 2 um straps of all three nets, each net every
+       9 um and 1 um apart
    * - M9
      - none
-     - ``VDD`` and ``VSS`` columns every 50 um under the bumps, with a
-       ``VDD_WCB`` column between them; each column is three 1.8 um straps
-       4 um apart, since the rules allow no M9 strap over 2 um
+     - 1.6 um straps of all three nets in turn, each net every 8.4 um and
+       1.2 um apart, over the whole die
 
 M7 is already at its widest legal strap, so the partition's straps are close
 together and fed from above every 2.7 um, which keeps the drop along them
@@ -240,14 +239,45 @@ top's M8 straps carry ``VDD_WCB`` and ``VSS``, land on the partition's M7 pins
 and join the M9 straps above, so ``VSS`` is one net in metal and the four
 partitions share their ``VDD_WCB`` straps. Vias between M6 and M7 are cut at
 0.078 um and between M8 and M9 at 0.114 um, as the kit's spacing rules
-require.
+require. M8 and M9 carry supply only. M9 straps as long as the die must stand
+1 um apart, and the grid generator keeps only one strap of a net within a
+few um, so M9 is filled with the three nets in turn.
 
-The drop analysis of the partition is fed at the crossings of the top's M8
-straps with the partition's M7 straps, and that of the top at its bumps, each
-taken as points along every M9 strap of its column 6 um either side of the
-bump's centre.
-``flow/power_sources.py`` writes both sets of points into the sign-off files
-from the routed DEFs.
+The bumps form one array with a pitch of 50 um in both directions. Its
+columns lie 25 um and its rows 40.9 um inside the core's south-west corner,
+so the top row runs along the middle of the north band. Over the partition
+row the bumps alternate between ``VDD_WCB`` and ``VSS`` like the squares of a
+chess board, and elsewhere (the north band and the west column) between
+``VDD`` and ``VSS``, as listed below for the array of 15 columns and 5 rows.
+
+==========  ==========================================  =====
+Net         Sites                                       Bumps
+==========  ==========================================  =====
+VDD_WCB     partition row, even sum of column and row    28
+VSS         partition row and elsewhere, odd sum         37
+VDD         north band and west column, even sum         10
+==========  ==========================================  =====
+
+Each partition has 12 or 16 sites, half of each net. A pad is 24 um square
+and lands on the two or three M9 straps of its own net under it. The drop
+analysis of the top takes nine points along each of those straps under the
+pad as the sources, and that of the partition is fed at the crossings of the
+top's M8 straps with the partition's M7 straps. ``flow/power_sources.py``
+writes both sets of points into the sign-off files from the routed DEFs and
+the settings of the top's grid.
+
+Three top grids were measured with this array, on a trial top built on the
+partition of run 34, with each partition's power taken as zero (so only the
+``VDD`` figure is complete). The first put two 1.8 um M9 straps of each net
+under each bump column and the north band's row at 25 um above the
+partitions (``VDD`` 5.18%). The second filled M9 and moved that row to the
+middle of the band, with 24 um pads (2.97%). In the second, taking one layer
+as ideal gave 1.54% for M8, 2.50% for M9, 2.57% for M7 and 2.61% for M5, so
+M8, which spreads the band's current from ``VDD`` bumps 100 um apart, holds
+half of the drop. The third widened M8 outside the partitions from 1.6 um
+every 8.1 um to 2 um every 9 um and put the FIFO register files at the core's
+north edge (3.04%). The flow keeps the second grid with the wider M8 and the
+register files where they were.
 
 Taps (``TAPCELL_ASAP7_75t_R``) are placed every 25 um in each row and at both
 ends of each row, so every cell lies within 30 um of a tap. Row pieces too short

@@ -12,13 +12,9 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net -secondary_p
 # Core grid
 # ---------------------------------------------------------------------------
 # M6 straps keep to the gaps between the bands, whose grid starts at the
-# partition row. M9 straps lie in groups under the bump columns, and the
-# switched supply gets groups of its own between them, which join the
-# partitions to each other. Outside the partitions dense M8 straps of all
-# three nets feed the M7 straps every few um, because M7 alone between bump
-# rows drops too much. The switched supply's M8 straps there are what joins
-# the partitions' own M8 straps to the M9 columns: without them three of the
-# four partitions were cut off from the feed (run 29, grid check).
+# partition row. M9 is filled with straps of all three nets. Outside the
+# partitions wide M8 straps feed the M7 straps every few um, because M7 alone
+# between bump rows drops too much.
 set core_y     [expr {[$core yMin] / double($dbu)}]
 set band_shift [expr {fmod($band_base - $core_y, $band_pitch)}]
 set top_nets   [list $power_net $ground_net]
@@ -33,17 +29,11 @@ foreach offset $m6_offsets {
 }
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset \
   -nets $top_nets
-add_pdn_stripe -grid core -layer M8 -width $bump_width -pitch $core_m8_pitch \
-  -offset $core_m8_offset -spacing [expr {$core_m8_pitch / 3.0 - $bump_width}] \
+add_pdn_stripe -grid core -layer M8 -width $core_m8_width -pitch $core_m8_pitch \
+  -offset $core_m8_offset -spacing [expr {$core_m8_pitch / 3.0 - $core_m8_width}] \
   -nets [list {*}$top_nets $switched_net]
-for {set strap 0} {$strap < $m9_group} {incr strap} {
-  set shift [expr {($strap - ($m9_group - 1) / 2.0) * $m9_group_pitch}]
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
-    -offset [expr {$bump_offset + $shift}] -spacing [expr {$bump_pitch / 2.0 - $m9_width}] \
-    -nets $top_nets
-  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
-    -offset [expr {$bump_offset + $bump_pitch / 4.0 + $shift}] -nets [list $switched_net]
-}
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset \
+  -spacing [expr {$m9_pitch / 3.0 - $m9_width}] -nets [list $power_net $switched_net $ground_net]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -56,15 +56,23 @@ set m5_offset     0.3
 set m7_width      0.544
 set m7_pitch      10.8
 set m7_offset     2.7
-set bump_pitch    50.0
-set bump_offset   25.0
-set bump_width    1.6
-# Each net's M9 column under its bumps is a group of straps of nearly the
-# widest width that the rules allow (2 um). The grid generator leaves out a
-# strap of the same net 3 um or less from another, so they stand 4 um apart.
-set m9_width       1.8
-set m9_group       3
-set m9_group_pitch 4.0
+# One bump array, a bump every 50 um both ways, with its columns 25 um and
+# its rows 41 um inside the core's corner, so that the top row runs along
+# the middle of the north band. A pad is 24 um square. Over the partition
+# row the bumps alternate between the switched supply and ground, elsewhere
+# between the always-on supply and ground (flow/power_sources.py writes them
+# as the sources).
+set bump_pitch     50.0
+set bump_offset_x  25.0
+set bump_offset_y  40.92
+set bump_pad_width 24.0
+# M9 carries supply alone and is filled with straps of the three nets in
+# turn, each net every 8.4 um and the straps 1.2 um apart, more than the 1 um
+# that the rules ask of straps as long as the die. Every pad covers two or
+# three straps of its own net, and M9 spreads the current between the bumps.
+set m9_width       1.6
+set m9_pitch       8.4
+set m9_offset      1.0
 # Over the FIFO register files, whose supply pins are thin M4 strips, M5
 # straps of each net every 1.62 um reach the M6 straps above.
 set fifo_m5_width  0.312
@@ -75,8 +83,12 @@ set fifo_m5_pitch  1.62
 set part_m8_pitch  5.4
 set part_m8_offset 2.7
 set part_m8_width  1.6
-# Outside the partitions M8 carries all three nets, each every 8.1 um.
-set core_m8_pitch  8.1
+# Outside the partitions M8 carries all three nets, each every 9 um, as wide
+# as the rules allow and 1 um apart. The switched supply's straps join the
+# partitions' own M8 straps to each other: without them three of the four
+# partitions were cut off from the feed (run 29, grid check).
+set core_m8_width  2.0
+set core_m8_pitch  9.0
 set core_m8_offset 2.7
 set pin_layer     M9
 
@@ -118,12 +130,18 @@ set clock_root_cells       u_clk_ctrl.u_core_mux.*
 set part_gate_cells        u_clk_ctrl.g_part*%d*.u_gate.*
 set part_clock_pin         clk
 set part_insertion_file    build/wcb_part/wcb_part_slow.insertion
-set clock_root_buffer      BUFx16f_ASAP7_75t_L
+# The largest buffers at the root and on the trunks to the partitions took
+# the mean arrival at the core registers from 539 to 518 ps at the clock tree
+# stage of a trial on run 33's placement.
+set clock_root_buffer      BUFx24_ASAP7_75t_L
+# The partitions' clock gates drive the trunks to their pins. ICGx1 took
+# 49 to 67 ps there (run 33), ICGx4 about 55 ps with the trunk's wire.
+set clock_gate_cell        ICGx4_ASAP7_75t_L
 # Stage registers placed beside partition p, as the clock gates are
 set gate_stage_cells       clk_en_stage*%d*
 set ready_port             xb%d_ready
 set port_stage_cells       {port_iso_stage*%d* u_rst_ctrl.g_port*%d*.u_port_sync.sync_*}
-set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_buffers          {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 # The tree's nets keep the default rule. With wider rules on its upper levels,
 # which the tree builder gives where the partitions cover much of the core,
 # global routing estimated those nets at about twice their extracted
@@ -160,6 +178,14 @@ set eco_weak_buffer_slew   60
 set eco_test_data_ports    {rst_core_n axil_aresetn pm_rail_good}
 set eco_test_data_stages   *sync_first*
 set eco_test_data_buffers  3
+# Hold is repaired with every input at the mean clock arrival, as in test
+# mode, and functional setup in view. Repair in the test modes' own
+# constraints, where functional setup is out of view, took the crossbar
+# inputs to -80 ps of functional setup with seven hold buffers each, and with
+# those inputs held out, the AXI and credit paths to -15 ps (trials on run
+# 39's partition views), while the test modes' hold missed only at the
+# crossbar pins without it.
+set eco_test_inputs_at_mean 1
 
 # ---------------------------------------------------------------------------
 # Global routing
