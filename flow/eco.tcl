@@ -42,9 +42,12 @@ foreach net [$block getNets] {
 # Setup and hold repair
 # ---------------------------------------------------------------------------
 # Sign-off extracts again with its own tool and reads hold a few picoseconds
-# worse in flat timing, so both margins are kept above the stages' own.
+# worse in flat timing, so both margins are kept at or above the stages' own.
+# A hold margin of 10 ps left the partition 4.3 ps short of setup behind the
+# extra hold buffers, and 6 ps ended at +1.5 ps setup and +7.5 ps hold
+# (trials on run 42's routed partition).
 set eco_setup_margin 10
-set eco_hold_margin  10
+set eco_hold_margin  6
 global_route -start_incremental
 
 # A level with hardened blocks balances their clock pins once more, now on
