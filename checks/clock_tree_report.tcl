@@ -31,7 +31,12 @@ proc rise_arrival {pin clock} {
 
 set lines {}
 foreach clock [lmap c [all_clocks] {get_name $c}] {
-  set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+  set pins {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $block_masters} {
+      lappend pins $pin
+    }
+  }
   set arrivals {}
   foreach pin $pins {
     set arrival [rise_arrival $pin $clock]
