@@ -276,12 +276,13 @@ module wcb_flush_sched
     end
   end
 
-  // The beat checks hold in functional mode only. In test mode the clamps
-  // are open and the partitions' beat flops shift scan data.
+  // The beat and reservation checks hold in functional mode only. In test
+  // mode the clamps are open and the partitions' flops shift scan data,
+  // which reaches the grants and the beat counts.
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || test_mode !== 1'b0) fb_valid == (beat_source & {4{beat_valid}}));
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || test_mode !== 1'b0) (fb_valid & fb_last) == (beat_source & {4{beat_last}}));
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) reserved <= 5'd16);
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) {1'b0, fifo_count} + {3'b000, reserved} <= 8'(FIFO_DEPTH));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || test_mode !== 1'b0) reserved <= 5'd16);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || test_mode !== 1'b0) {1'b0, fifo_count} + {3'b000, reserved} <= 8'(FIFO_DEPTH));
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(grant_q) && $onehot0(send_q));
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) grant_pin == grant_q && send_pin == send_q);
   assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) flush_pin == {4{flush_active}});
