@@ -271,8 +271,8 @@ set_propagated_clock [all_clocks]
 # Repair, and the slew repair above, leave some weak buffers on long wires
 # that the repair prices too high to change (run 30: BUFx2 with 100 to 124 ps
 # of slew on flush beats into the upward port). On a level that asks for it,
-# each BUFx2 or BUFx3 on a path within the setup margin whose output slew
-# passes the aim becomes a BUFx6f. The nets that this round made have no
+# each BUFx2 or BUFx3 on a path within the setup margin, or the level's own
+# margin for this, whose output slew passes the aim becomes a BUFx6f. The nets that this round made have no
 # extraction, so their wires are estimated from the placement first, and the
 # extraction is read again for the rest.
 if {[info exists eco_weak_buffer_slew]} {
@@ -281,7 +281,11 @@ if {[info exists eco_weak_buffer_slew]} {
     read_spef -corner $corner $out_dir/final.spef
   }
   set upsized {}
-  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 2000 -endpoint_path_count 1] {
+  set weak_margin $eco_setup_margin
+  if {[info exists eco_weak_buffer_margin]} {
+    set weak_margin $eco_weak_buffer_margin
+  }
+  foreach path [find_timing_paths -path_delay max -slack_max $weak_margin -group_path_count 2000 -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
@@ -301,6 +305,37 @@ if {[info exists eco_weak_buffer_slew]} {
     }
   }
   puts "eco: [llength $upsized] weak buffers on late paths made BUFx6f"
+}
+
+# In shift the scan data input of a register is timed from the register
+# before it in the chain, and where the two hang on different test clock
+# branches hold can miss (run 45: -30.0 ps from u_regs.aw_addr_q[6] to
+# u_mbist.fail_seen[1]/SI at the fast corner). Those inputs are used in
+# shift alone, so on a level that names its shift constraints, each SI pin
+# that misses hold there gets hold buffers of its own, one for each 8 ps of
+# the miss and one more.
+if {[info exists eco_scan_hold_constraints]} {
+  delete_clock -all
+  read_sdc $eco_scan_hold_constraints
+  set_propagated_clock [all_clocks]
+  set scan_ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[string match */SI [get_full_name $pin]]} {
+      dict set scan_ends [get_full_name $pin] [get_property $path slack]
+    }
+  }
+  dict for {name slack} $scan_ends {
+    set count [expr {int(ceil(-$slack / 8.0)) + 1}]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
+        -buffer_name eco_scan_hold -net_name eco_scan_hold
+    }
+  }
+  puts "eco: [dict size $scan_ends] scan inputs given hold buffers in shift"
+  delete_clock -all
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
 }
 
 # ---------------------------------------------------------------------------

@@ -173,6 +173,12 @@ set eco_port_buffers       1
 set eco_second_round       1
 # Slew above which a weak buffer on a late path is made stronger
 set eco_weak_buffer_slew   60
+# Paths within this much setup slack have their weak buffers strengthened:
+# sign-off's extraction read run 45's mbist_start path 15 ps worse than the
+# round, past a BUFx2 with 120 ps of slew.
+set eco_weak_buffer_margin 30
+# Shift constraints in which scan data inputs get their hold buffers
+set eco_scan_hold_constraints constraints/wcb_top_shift.sdc
 # Asynchronous inputs that the tester drives as data in test mode, the first
 # synchronizer stages that they reach, and the hold buffers of each stage
 set eco_test_data_ports    {rst_core_n axil_aresetn pm_rail_good}
