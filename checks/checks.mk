@@ -21,16 +21,14 @@ own-checks: scan-check reset-x-check off-state-check upf-check
 own-check-cases: scan-check-case reset-x-check-case off-state-check-case upf-check-case
 
 # ----------------------------------------------------------------------------
-# Placed netlists
+# Final netlists
 # ----------------------------------------------------------------------------
-# The placement stage writes place.v. Where it has not yet, the netlist is
-# written from the placed database.
-PART_NETLIST := $(or $(wildcard $(BUILD)/wcb_part/place.v),$(CHECKS)/wcb_part/place.v)
-TOP_NETLIST  := $(or $(wildcard $(BUILD)/wcb_top/place.v),$(CHECKS)/wcb_top/place.v)
+# The scan shift runs on the netlists of the repair round, which the layout
+# writes beside its database, so every chain is simulated as signed.
+PART_NETLIST := $(BUILD)/wcb_part/eco.v
+TOP_NETLIST  := $(BUILD)/wcb_top/eco.v
 
-$(CHECKS)/%/place.v: $(BUILD)/%/place.odb checks/write_netlist.tcl
-	@mkdir -p $(dir $@)
-	LAYOUT=$< NETLIST=$@ $(PNR) checks/write_netlist.tcl
+$(PART_NETLIST) $(TOP_NETLIST): $(BUILD)/%/eco.v: $(BUILD)/%/eco.odb
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation

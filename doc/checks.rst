@@ -6,7 +6,7 @@ wrasse-wcb design checks
 =========
 
 Four checks of the project's own cover what the sign-off command does not: a
-scan shift simulation through every chain of the placed netlists, a four-state
+scan shift simulation through every chain of the final netlists, a four-state
 reset run of the RTL, a four-state run with the partitions switched off, and a
 reading of the power intent on the placed layouts. Each is a make target, and
 each has a case under ``tests/cases/`` that must make it fail. The targets are
@@ -15,7 +15,7 @@ listed below.
 =====================  =====================================  ==========================================
 Target                 Design under check                     Failing case
 =====================  =====================================  ==========================================
-scan-check             Placed netlists of both levels         scan-check-case: one scan link cut
+scan-check             Final netlists of both levels          scan-check-case: one scan link cut
 reset-x-check          RTL of wcb_top                         reset-x-check-case: one reset removed
 off-state-check        RTL of wcb_top                         off-state-check-case: one clamp bit open
 upf-check              Placed layouts of both levels          upf-check-case: a domain names a missing instance
@@ -32,9 +32,9 @@ fails the check.
 2.1 Chain tracing
 -----------------
 
-The netlist of each level is read from ``place.v`` of the placement stage, or
-written from ``place.odb`` by the layout tool where the stage has not yet
-written one. A tracer walks every chain back from its scan output to its scan
+The netlist of each level is ``eco.v``, which the repair round writes beside
+its database, so the chains are simulated with the clock tree, hold buffers
+and repair of the signed layout. A tracer walks every chain back from its scan output to its scan
 input. A chain may pass through buffers and inverters between flip-flops, and
 at the top through the clamp gates between a partition's scan output and the
 top's. The inversion of a gate is taken from the kit's Liberty function, which
@@ -140,8 +140,7 @@ differs (none in the partition, two in the top).
 The checks leave the following out:
 
 - The scan runs have no timing, so hold races in the shift path, scan_clk
-  skew and capture mode are not checked. The clock tree of the placed netlist
-  is the placement one, before the clock tree stage.
+  skew and capture mode are not checked; sign-off times shift and capture.
 - The tracer takes the side inputs of the clamp gates as non-controlling.
   Only the simulation shows that the test-mode gates make them so.
 - The off-state run forces the partition outputs but not their internal

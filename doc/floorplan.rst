@@ -365,12 +365,11 @@ caps and fill.
 =============
 
 The partition's tree is rooted at its ``clk`` pin in the middle of the north
-edge, where the top places the partition's clock gate. The tree is built from
-LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``) under a ``BUFx16f`` root,
-with at most 24 registers in a leaf cluster of 40 um. Clock wires are
-estimated with the resistance of M5, on which the tree is routed. The
-platform's clock figure is about three times as high and doubles the
-insertion delay.
+edge, where the top's trunk ends. The tree is built from LVT buffers
+(``BUFx4``, ``BUFx8`` and ``BUFx12f``) under a ``BUFx16f`` root, with at most
+40 registers in a leaf cluster of 50 um. Clock wires are estimated with the
+resistance of M5, on which the tree is routed. The platform's clock figure is
+about three times as high and doubles the insertion delay.
 
 The memories are kept off the tree while it is built, because the tree
 builder would put them on a macro tree of their own, clocked well before the
@@ -383,9 +382,12 @@ gate.
 In the top the ``clk_core`` pin is in the middle of the north edge. The core
 clock mux is placed under the pin, and each partition's clock gate just above
 that partition's ``clk`` pin, with the register that stages its enable next to
-it. The top's FIFO register files are handled as the partition's memories, and
-the partitions are sinks whose insertion delay comes from their timing view,
-so the tree delays the core registers to the partitions' registers.
+it. The partitions' gates are ``ICGx4`` cells in place of the RTL's ``ICGx1``,
+and the top's tree has a ``BUFx24`` root and ``BUFx24``, ``BUFx16f``,
+``BUFx12f`` and ``BUFx8`` buffers. The top's FIFO register files are handled
+as the partition's memories, and the partitions are sinks whose insertion
+delay comes from their timing view, so the tree delays the core registers to
+the partitions' registers.
 
 The ``clk_axi`` mux is placed at the ``clk_axi`` pin on the west edge, and
 the AXI tree is built behind it. The tree builder makes no copies of the
@@ -404,6 +406,36 @@ registers; a pin that arrives late loses buffers of its chain. Every added
 buffer is kept from later repair. The pins are balanced again on the global
 routes and once more in the repair round on the extraction, which in run 22
 found them 50 to 70 ps late against the estimates of the earlier stages.
+
+The depth of the trees follows from their stages. The partition's farthest
+register lies about 290 um from its pin, which takes about six stages of 35
+to 47 ps each at the slow corner, and a clock gate and its leaf add about
+60 ps more. The top's trunk to the farthest partition pin is about 340 um
+long: the core mux takes about 40 ps after its input buffer, the root and
+trunk buffers 60 to 75 ps each on their long wires, the gate about 55 ps and
+each balance buffer about 25 ps. Under 5% derates an unshared clock path
+costs about a tenth of its depth on a path between two branches, so a tree
+of half the depth would give the partitions' crossbar pins about 25 ps more.
+The trees of the signed layouts, measured by ``make clock-report``, are
+listed below in ps.
+
+============================  ==========  ==========  ==========  ==========
+Mean arrival at               func SS     func FF     shift SS    shift FF
+============================  ==========  ==========  ==========  ==========
+partition registers, alone    259.3       160.1       259.3       160.1
+top core registers            535.8       339.0       817.6       528.0
+partitions' registers, top    542 to 553  337 to 350  832 to 844  534 to 547
+============================  ==========  ==========  ==========  ==========
+
+The partition figures are from run 43 and the top's from the layout that run
+46 signs. The partitions' clock pins arrive at 292 to 304 ps at the slow
+corner. The partitions' registers are balanced to the top's at the slow
+corner within 6 to 18 ps, and at the fast corner they arrive up to 11 ps
+later in functional mode and up to 19 ps later in shift, since the top's core registers hang on chains of small
+buffers and the partition pins on long wires, which scale less between the
+corners. That difference, and the derates on about 500 ps of unshared tree,
+leave the crossbar pins without a window that meets setup at the slow
+corner and hold in test mode at the fast one (record 34, section 4).
 
 Once the tree is built, the constraints are read again, so that the port
 budgets count from the mean clock arrival at the registers. Setup is then

@@ -17,8 +17,10 @@ specification, and the structure, clocking and budgets in the wrasse-wcb
 specification. This document gives what the chip must provide and what it
 receives. Run numbers refer to the run table.
 
-The partition is signed off (run 28, SIGNOFF PASS). The top is not (run 33,
-SIGNOFF OPEN on slack and static drop), and section 12 lists what stays open.
+The layouts described here are the partition of run 43 and the top of run
+46, which is built on that partition. Their whole sign-off runs are runs 44
+and 47. Section 12 lists what stays open, with the latest figure of each
+item. Figures taken from earlier layouts say so and name their runs.
 
 2. Outline
 ==========
@@ -29,12 +31,12 @@ outlines are listed below.
 ========  =================  ==========  ===
 Level     Die (um)           Area (um2)  Run
 ========  =================  ==========  ===
-wcb_top   770.796 x 268.920  207,282     33
-wcb_part  172.800 x 207.360  35,832      28
+wcb_top   770.796 x 268.920  207,282     46
+wcb_part  172.800 x 207.360  35,832      43
 ========  =================  ==========  ===
 
 The top is divided into the regions below, in die coordinates with the origin
-at the south-west corner (layout of run 31, signed in run 33).
+at the south-west corner (layout of run 46).
 
 =============  ==================  ============================================================
 Region         Extent (um)         Contents
@@ -46,7 +48,7 @@ north band     y 216.54 to 267.84  Output clamps, flush scheduler, six FIFO regi
 =============  ==================  ============================================================
 
 The partitions are placed unturned (R0), with the lower-left corners listed
-below (run 31).
+below (run 46).
 
 ========  =======  ======
 Instance  x (um)   y (um)
@@ -65,7 +67,7 @@ u_part3   596.928  9.180
 
 The top has 2,046 signal pins, grouped by edge as listed below. All pins
 keep 2 um clear of the die corners. The last column gives where the pins of
-run 31 lie, and the LEF abstract of the top gives the exact positions.
+run 46 lie, and the LEF abstract of the top gives the exact positions.
 
 .. list-table::
    :header-rows: 1
@@ -76,37 +78,37 @@ run 31 lie, and the LEF abstract of the top gives the exact positions.
      - Pins
      - Layer
      - Rule
-     - Run 31 (um)
+     - Run 46 (um)
    * - south
      - ``xb0_*``
      - 374
      - M5
      - under u_part0, from 36 um inside its west edge to 36 um inside its east edge
-     - x 118.4 to 182.9
+     - x 112.0 to 182.9
    * - south
      - ``xb1_*``
      - 374
      - M5
      - under u_part1, as above
-     - x 301.8 to 339.4
+     - x 295.7 to 348.8
    * - south
      - ``xb2_*``
      - 374
      - M5
      - under u_part2, as above
-     - x 485.3 to 522.9
+     - x 479.2 to 532.3
    * - south
      - ``xb3_*``
      - 374
      - M5
      - under u_part3, as above
-     - x 632.9 to 706.6
+     - x 632.9 to 716.0
    * - north
      - ``up_*``
      - 358
      - M5
      - anywhere
-     - x 302.7 to 460.8
+     - x 308.3 to 460.8
    * - north
      - clk_core
      - 1
@@ -124,25 +126,25 @@ run 31 lie, and the LEF abstract of the top gives the exact positions.
      - 4
      - M4
      - anywhere
-     - y 223.4 to 227.0
+     - y 223.8 to 231.2
    * - west
      - clk_axi, rst_core_n
      - 2
      - M4
      - anywhere
-     - y 230.0 and 10.3
+     - y 230.7 and 51.0
    * - west
      - test_mode, scan_en, scan_clk, scan_in, scan_out
      - 75
      - M4
      - anywhere
-     - y 2.0 to 230.2
+     - y 2.0 to 230.8
    * - west
      - ``mbist_*``
      - 3
      - M4
      - anywhere
-     - y 230.9 to 231.1
+     - y 232.0 to 233.7
 
 Each signal port except test_mode, scan_en and the clocks has one
 BUFx4_ASAP7_75t_L at its pin, so a port has the same capacitance and drive in
@@ -153,7 +155,7 @@ all builds. The supply pins are the M9 straps of section 5.2.
 
 The abstract of the partition has its signal pins on M5 along its south and north
 edges. They are listed below in partition coordinates, with the positions of
-the LEF abstract of run 26 (signed in run 28).
+the LEF abstract of run 43.
 
 .. list-table::
    :header-rows: 1
@@ -164,19 +166,19 @@ the LEF abstract of run 26 (signed in run 28).
      - Pins
      - Layer
      - Rule
-     - Run 26 (um)
+     - Run 43 (um)
    * - south
      - ``xb_*``
      - 374
      - M5
      - from 36 um inside the west core edge to 36 um inside the east one (x 37.1 to 135.7)
-     - x 72.3 to 109.7
+     - x 66.0 to 119.1
    * - north
      - ``fb_*``
      - 358
      - M5
      - 80 um at the middle of the edge
-     - x 69.1 to 115.0
+     - x 68.9 to 126.3
    * - north
      - clk
      - 1
@@ -220,7 +222,7 @@ they cross its whole width, and the top continues them across the whole die
 width (x 0 to 770.796) at the heights of the partition row. No wire, via or
 supply strap of either level lies on M6 inside a band. The 11 bands are listed
 below in partition coordinates and in die coordinates of the top, with the
-partition row at y 9.18 (run 31).
+partition row at y 9.18 (run 46).
 
 ====  ================  ================
 Band  Partition y (um)  Die y (um)
@@ -248,27 +250,44 @@ crosses the block only in the bands.
 5.1 Bump map
 ------------
 
-The bumps form one array at a 50 um pitch in both directions over the whole
-die. The sites over the partition row carry VDD_WCB and VSS, alternating from
-site to site, and the sites over the north band and the west column carry VDD
-and VSS in the same way. About 12 sites fall over each partition, six for each
-rail (specification, section 8.6). Each bump lands on a group of M9 straps of
-its net.
+The bumps form one array of 15 columns and 5 rows at a 50 um pitch in both
+directions. Its columns lie 25 um and its rows 40.92 um inside the south-west
+corner of the core, so in die coordinates the sites stand at
+x = 26.08 + 50 i (i = 0 to 14) and y = 42.00 + 50 j (j = 0 to 4). The four
+lower rows lie over the partition row and the top row runs along the middle
+of the north band. Each pad is 24 um square.
 
-The feed-point generator of the flow places the sites from the routed layout
-and the bump pitch, and writes them into the sign-off configuration as the feed
-points of the static drop analysis, so the analysis is fed where the bumps
-stand. The drop figures of section 5.4 come from the earlier model of run 33,
-in which each net had a bump every 50 um along each of its M9 groups over the
-whole die, and they will change with the array.
+A site carries a power net where i + j is even and VSS where it is odd. The
+power net is VDD_WCB over the partition row (x 46.128 to 769.728, channels
+included) and VDD over the west column and the north band, so the array is a
+checkerboard of VDD_WCB and VSS over the partitions and of VDD and VSS
+elsewhere. The nets are listed below.
+
+=======  ==============================================  =====
+Net      Sites                                           Bumps
+=======  ==============================================  =====
+VDD_WCB  i = 1 to 14 and j = 0 to 3, i + j even          28
+VSS      i + j odd                                       37
+VDD      i = 0 or j = 4, i + j even                      10
+=======  ==============================================  =====
+
+u_part0, u_part1 and u_part3 lie under 12 sites each and u_part2 under 16,
+half of them VDD_WCB and half VSS. The column at x 226.08 stands over the
+channel between u_part0 and u_part1. Each pad lands on the two or three M9
+straps of its own net under it (section 5.2).
+
+The flow writes the sites into the sign-off configuration as the feed points
+of the static drop analysis of the top, nine points along each M9 strap
+under a pad, so the analysis is fed where the bumps stand. The analysis of
+the partition is fed where the M8 straps of the top cross its M7 supply
+pins.
 
 5.2 Supply straps
 -----------------
 
-The grid of the top in the last recorded layout (run 31, signed in run 33) is
-listed below, with the values that the grid script takes from the layout
-settings of the top. Pitches are per net. The grid was built for the earlier bump
-model of section 5.1, so its M9 groups follow that model.
+The grid of the top in the layout of run 46 is listed below, with the values
+that the grid script takes from the layout settings of the top. Pitches are
+per net.
 
 .. list-table::
    :header-rows: 1
@@ -311,24 +330,21 @@ model of section 5.1, so its M9 groups follow that model.
      - over each partition, from 2.7 um above its south edge
    * - M8
      - VDD, VSS, VDD_WCB
+     - 2.0
+     - 9.0
+     - outside the partitions, 1 um apart, the first VDD strap 2.7 um above the south core edge
+   * - M9
+     - VDD, VDD_WCB, VSS
      - 1.6
-     - 8.1
-     - outside the partitions, offset 2.7
-   * - M9
-     - VDD, VSS
-     - groups of three 1.8 um straps 4 um apart
-     - 50
-     - VDD groups 25 um from the west core edge, each VSS group 25 um east of a VDD group
-   * - M9
-     - VDD_WCB
-     - groups as above
-     - 50
-     - 12.5 um east of each VDD group
+     - 8.4
+     - over the whole die, the three nets in turn 1.2 um apart, the first VDD strap 1.0 um east of the west core edge
 
 Over a partition the M8 straps of the top cross the M7 supply pins of the
 partition and feed them every 5.4 um of each net. Outside the partitions the
-VDD_WCB straps on M8 join the four partitions to each other. Vias between M6
-and M7 are cut at a 0.078 um pitch and between M8 and M9 at 0.114 um.
+VDD_WCB straps on M8 join the four partitions to each other. M9 carries
+supply only, and its straps stand 1.2 um apart, more than the 1 um that the
+rules ask of straps as long as the die. Vias between M6 and M7 are cut at a
+0.078 um pitch and between M8 and M9 at 0.114 um.
 
 5.3 Supply pins
 ---------------
@@ -344,23 +360,16 @@ outside it.
 Static drop must stay within 3% per rail at 1.25 times the sustained
 merge-and-flush power, which is 2.4% at the power that sign-off measures. The
 partition has 0.8% of it and the top 1.6%, because the drops of the two levels
-add on VDD_WCB and VSS. The measured drops are listed below. They rest on the
-typical-only memory models and are estimates.
+add on VDD_WCB and VSS. All drop and power figures rest on the typical-only
+memory models and are estimates.
 
-========  =======  =====  =====  ===
-Level     Rail     Drop   Limit  Run
-========  =======  =====  =====  ===
-wcb_part  VDD_WCB  0.64%  0.8%   28
-wcb_part  VSS      0.62%  0.8%   28
-wcb_top   VDD      3.38%  1.6%   33
-wcb_top   VSS      1.83%  1.6%   33
-wcb_top   VDD_WCB  2.56%  1.6%   33
-========  =======  =====  =====  ===
-
-The power that sign-off measured on the workload run is 142.4 mW for each
-partition (run 28) and 643.2 mW for the whole block (run 33), both estimates.
-The drop maps of both levels and all rails are kept with the documents
-(runs 28 and 33).
+On its earlier layout the partition dropped 0.64% on VDD_WCB and 0.62% on VSS
+(run 28). The power that sign-off measured on the workload run of the earlier
+layouts was 142.4 mW for each partition (run 28) and 643.2 mW for the whole
+block (run 33). The drops and the power of the layouts described here, on all
+rails of both levels, are measured in runs 44 and 47, and section 12 gives
+the state of the top. The drop maps kept with the documents are those of
+runs 28 and 33, taken before the bump array of section 5.1.
 
 6. Power-switch handshake
 =========================
@@ -440,8 +449,9 @@ clk_axi is timed as a related clock of clk_core, and data crosses between the
 two domains in every clk_axi cycle without a synchronizer. The constraints
 define both clocks at their pins with no offset, so the chip must deliver them
 with their rising edges aligned at the pins, and the uncertainty above is the
-only allowance for skew and jitter between them. The block delays its clk_axi
-tree to the mean arrival of clk_core at the core registers.
+only allowance for skew and jitter between them. Buffers behind the clk_axi
+mux delay the AXI tree toward the mean arrival of clk_core at the core
+registers, and section 7.2 gives both arrivals.
 
 test_mode selects scan_clk at both clock muxes of the top. scan_clk is used
 in shift and capture only, so it has no timing relation to the functional
@@ -453,9 +463,24 @@ clocks.
 The external delays of section 7.3 count from a reference register clocked at
 the mean arrival of the clock of the port at the registers of the level, not from
 the clock pin. The chip must therefore time the block as a sink whose clock
-insertion delay is that mean arrival. At the top it lay 580 to 640 ps after
-the clk_core pin in functional mode and 800 to 880 ps after the scan_clk pin in
-test mode (runs 26 to 33, record of runs 22 to 32, section 4).
+insertion delay is that mean arrival. The mean arrivals of the layouts
+described here are listed below in ps, from the partition of run 43 and the
+top layout of run 46 (floorplan document, section 9). They count from the
+clk_core or clk_axi pin in functional mode and from the scan_clk pin in
+shift, and those of the partition alone from its clk pin.
+
+================================  ==========  ==========  ==========  ==========
+Registers                         func SS     func FF     shift SS    shift FF
+================================  ==========  ==========  ==========  ==========
+top core registers                535.8       339.0       817.6       528.0
+top AXI registers                 502.0       300.5
+partitions' registers in the top  542 to 553  337 to 350  832 to 844  534 to 547
+partition registers, alone        259.3       160.1       259.3       160.1
+================================  ==========  ==========  ==========  ==========
+
+The reference of the core ports is thus about 540 ps after the clk_core pin
+at the slow corner. The partitions' clock pins arrive at 292 to 304 ps there,
+and their registers lie 6 to 18 ps after the top's core registers.
 
 7.3 Port budgets
 ----------------
@@ -520,18 +545,26 @@ by a maximum delay of 666.7 ps from its pin in functional mode and has no hold
 check, because it reaches only the first stage of a synchronizer.
 
 Inside the block each path across a partition edge is split between the top
-and the partition. In the partition signed in run 28 the split is as listed
-below, with 20 ps of uncertainty inside. The open setup and hold items of the
-top at the partitions' crossbar pins (section 12) come from this split.
+and the partition. The partition of run 43 is built with the split listed
+below, with 20 ps of uncertainty inside.
 
 =============  ================  ====================  ===========================
 Partition pin  Delay at the pin  Inside the partition  Left to the top
 =============  ================  ====================  ===========================
-xb_* inputs    input 370 ps      276.7 ps              40 ps after the port
-xb_ready       output 340 ps     306.7 ps              40 ps before the port
+xb_* inputs    input 440 ps      206.7 ps              110 ps after the port
+xb_valid       input 420 ps      226.7 ps              90 ps after the port
+xb_ready       output 400 ps     246.7 ps              100 ps before the port
 north inputs   input 333.4 ps    313.3 ps              333.4 ps from its flip-flop
 north outputs  output 333.4 ps   313.3 ps              333.4 ps to its flip-flop
 =============  ================  ====================  ===========================
+
+The top's share of a crossbar path covers the port buffer, the ready clamp,
+the wire across the south strip, its hold buffers in test mode and the 5%
+derates on a port reference clocked as deep as the registers. The top keeps
+20 ps less of an xb_valid path, because inside the partition xb_valid
+reaches the registered ready through five gates. Setup in functional mode at
+the slow corner and hold in test mode at the fast corner still miss together
+at these pins (section 12).
 
 8. Resets
 =========
@@ -565,9 +598,8 @@ as data on scan_clk.
 
 All flip-flops are on scan chains except the first stage of each
 synchronizer, and each chain stays inside its supply domain. The chains are
-listed below, with the lengths that the scan check found on the placed
-netlists of the layouts signed in runs 28 and 33 (record of runs 22 to 32,
-section 7).
+listed below, with their lengths from scan_in to scan_out in the netlists of
+runs 43 and 46.
 
 =======  ======  =================  ==================  =======
 Level    Chains  scan_in, scan_out  Flip-flops a chain  Supply
@@ -576,7 +608,7 @@ u_part0  8       0 to 7             2,330 or 2,331      VDD_WCB
 u_part1  8       8 to 15            2,330 or 2,331      VDD_WCB
 u_part2  8       16 to 23           2,330 or 2,331      VDD_WCB
 u_part3  8       24 to 31           2,330 or 2,331      VDD_WCB
-wcb_top  4       32 to 35           303 or 304          VDD
+wcb_top  4       32 to 35           310 or 311          VDD
 =======  ======  =================  ==================  =======
 
 The modes are set by two ports that are static in each mode, as listed below.
@@ -591,8 +623,11 @@ capture  1          0        scan_clk
 
 Shift runs at 100 MHz on scan_clk, so one load of the longest chain takes 2,331
 cycles. The scan flip-flop of the kit has only an inverted output, so a chain
-inverts the shifted data when its length is odd, as the scan check found for
-all 36 chains. The partition chains pass the clamps of the top on their way to
+inverts the shifted data when its length is odd. The scan shift simulation
+passes on all 36 chains of the final netlists of runs 43 and 46
+(``make scan-check``, 102,312 compares over 2,842 cycles), in which the top
+has 28 more flip-flops for the staged occupancy
+counts. The partition chains pass the clamps of the top on their way to
 scan_out. In test mode gates after their flip-flops keep the isolation off, the
 partition reset inactive except from rst_core_n, the partition clocks on and
 pm_off_req low, so shift and capture always reach all partitions and do not
@@ -645,64 +680,119 @@ wcb_off  ON, 0.7 V  OFF        0 V
 11. Hand-off views
 ==================
 
-``make views`` builds the views below for both levels from the final
-repair-round databases and adds the UPF of both levels. Each Liberty view is
-written in a separate session, from constraints without driving cells, so
-that the drivers of the chip are timed against it.
+``make views`` writes the views below for both levels from the databases of
+the final repair round, and reads each one back in a fresh session. The
+target fails if a view cannot be read, if the database, netlists or GDS
+disagree with the DEF, if the abstract or a timing view of a level does not
+match its ports, or if an extraction names a net that the netlist lacks or
+leaves out a net that has loads. LEVEL stands for wcb_top or wcb_part.
 
-=======================  ======  ==================================  ============================================
-View                     Levels  Corners or modes                    Note
-=======================  ======  ==================================  ============================================
-Layout database and DEF  both                                        Final repair round
-GDS                      both                                        The top merged with the GDS of the partition
-LEF abstract             both
-Liberty                  both    slow (SS), typical (TT), fast (FF)  Memory arcs from typical-only models
-Verilog netlist          both                                        With and without physical cells
-SPEF                     both    slow, typical, fast
-SDC                      both    func, shift, capture                As the timer reads it
-UPF                      both                                        As kept in the repository
-=======================  ======  ==================================  ============================================
+==================  =========================================  ===================================================
+View                Files                                      Source
+==================  =========================================  ===================================================
+Database and DEF    LEVEL.odb, LEVEL.def                       Final repair round
+GDS                 LEVEL.gds                                  Merged GDS, the top's with the partition's
+Abstract            LEVEL.lef                                  The partition's as the top reads it, the top's own
+Timing views        LEVEL_slow.lib, LEVEL_typ.lib, ...fast     One session a corner, without input drivers
+Netlists            LEVEL.v, LEVEL_physical.v                  Without, and with physical cells and supplies
+Parasitics          LEVEL_slow.spef, ...typ, ...fast           Extracted from the database in each corner session
+Constraints         LEVEL_func.sdc, ...shift, ...capture       Each mode as the timer reads it
+Power intent        LEVEL.upf                                  As kept in the repository
+==================  =========================================  ===================================================
+
+The timing views are written without input drivers, so that the drivers of
+the chip are timed against them. They rest on the typical-only memory models
+at every corner, so their memory arcs are estimates. The extraction rules of
+the kit hold a single model, so the three extractions of a level are the
+same.
 
 The views of the partition are needed only where the chip times or checks
 the block down to its partitions, and elsewhere the views of the top hold
 them. The drop maps of section 5.4 are kept with the documents.
 
-12. Known limits
-================
+12. Known limits and open items
+===============================
 
 The memories are the fake RAMs of the ASAP7 platform. Their Liberty views are
 typical only and are derated by 10% at all corners, so the timing of paths
 through a memory and all power and drop figures are estimates. They have no
 layout either, so the GDS holds them as empty cells and DRC and LVS read them
-as black boxes. The sign-off timing of the top rests on the partition abstract,
-and the flat timing of both levels checks it.
+as black boxes. The sign-off timing of the top rests on the partition
+abstract, and the flat timing of both levels checks it. That check last ran
+on the layouts that runs 28 and 33 checked.
 
-The items that stay open in the sign-off list (``signoff/pending``) are listed
-below, one sentence each.
+The items that stay open are listed below with their latest figures. The
+timing figures of run 46 come from the timing checks of sign-off alone, and
+the whole sign-off runs 44 and 47 measure the same layouts in full.
 
-=========================  ============================================================
-Item                       Status
-=========================  ============================================================
-flow-wcb_part-cts-setup    Setup after the clock tree is -16.2 ps on placement wires, and the repair round ends at +6.9 ps (run 26).
-flow-wcb_part-route-setup  Global routing reads -3.5 ps of setup on estimated wires (run 26).
-flow-wcb_part-final-setup  Detailed routing reads -10.0 ps of setup on the extraction, and the repair round that follows ends at +6.9 ps (run 26).
-flow-wcb_top-place-setup   Placement met setup at +21.9 ps in the build of run 30, and the item stays because the top places within a few tens of ps of zero.
-flow-wcb_top-cts-setup     Setup after the clock tree is -11.4 ps (run 30).
-flow-wcb_top-cts-hold      Hold after the clock tree met at +2.2 ps in the build of run 30, and the item stays because it is within a few ps of zero.
-flow-wcb_top-route-setup   Global routing reads -25.8 ps of setup (TNS -1,097 ps) on the crossbar inputs into the partitions (run 30).
-flow-wcb_top-route-hold    Hold at global routing met at +3.5 ps in the build of run 30, and the item stays because the routed clock wires move it by a few ps.
-flow-wcb_top-final-setup   Detailed routing reads -27.9 ps of setup on the extraction, and the repair round that follows ends at -21.2 ps (run 31).
-flow-wcb_top-final-hold    Detailed routing reads -9.2 ps of hold, and the repair round that follows ends at +12.1 ps (run 31).
-flow-wcb_top-eco-setup     The repair round ends at -21.2 ps of setup (TNS -3,284 ps, run 31), which sign-off reads as -32.0 ps on flush beats into the FIFO and on the crossbar pins of the partitions (run 33).
-flat-func-slow-setup       Flat timing of both levels reads -29.7 ps of functional setup at the slow corner, from xb2_valid into the enables of the clock gates in u_part2 (runs 28 and 33).
-flat-func-slow-hold        Functional hold at the slow corner met at +23.5 ps (runs 28 and 33), and the item stays because hold at the outputs of the upward port has moved by tens of ps between builds.
-flat-func-fast-setup       Functional setup at the fast corner met at +104.5 ps (runs 28 and 33), and the item stays because the repair of the top has moved it by tens of ps between builds.
-flat-func-fast-hold        Functional hold at the fast corner met at +6.9 ps (runs 28 and 33), and the item stays because it is within a few ps of zero.
-flat-shift-slow-hold       Shift hold at the slow corner is -19.8 ps on the crossbar inputs into the partitions, the window that the sign-off of the top also shows (runs 28 and 33).
-flat-shift-fast-hold       Shift hold at the fast corner is -43.8 ps on axil_awready and axil_wready, whose port reference on scan_clk is derated over its whole depth (runs 28 and 33).
-flat-capture-slow-hold     Capture hold at the slow corner is -19.8 ps, for the same cause as in shift (runs 28 and 33).
-flat-capture-fast-hold     Capture hold at the fast corner is -43.8 ps, for the same cause as in shift (runs 28 and 33).
-wcb_top:slack              Sign-off reads -32.0 ps of functional setup at the slow corner and -19.7 ps (slow) and -21.7 ps (fast) of hold in shift and capture at the crossbar pins of the partitions, because the 5% derates on a port reference clocked 580 to 880 ps deep take more than the 40 ps that the split of section 7.3 leaves the top (run 33, on the partition abstract).
-wcb_top:ir                 Static drop is 3.38% on VDD and 1.83% on VSS at the FIFO register files and 2.56% on VDD_WCB along the M9 columns between bumps, against 1.6% (run 33, estimate).
-wcb_top:drc                The deck flags M4.W.3 on the via pads over the 96 nm M4 supply pins of the memories, which have no layout around them, and the pad check of the design checks document, section 9, places each such marker on a memory pin (20 markers in run 21, none in the 422 windows of run 33).
-=========================  ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 14 16
+
+   * - Item
+     - Figure
+     - Limit
+     - Run
+   * - Top timing at the pins of u_part0
+     - setup -8.6 ps, hold -15.5 ps, 24.1 ps together
+     - 0 ps
+     - 46
+   * - Top timing at the pins of u_part1
+     - setup -18.0 ps, hold -0.6 ps, 18.6 ps together
+     - 0 ps
+     - 46
+   * - Top timing at the pins of u_part2
+     - setup -15.8 ps, hold -9.5 ps, 25.3 ps together
+     - 0 ps
+     - 46
+   * - Top timing at the pins of u_part3
+     - setup +1.9 ps, hold -25.2 ps, 23.3 ps together
+     - 0 ps
+     - 46
+   * - Top timing on its own paths
+     - setup -10.8 ps, hold -24.7 ps
+     - 0 ps
+     - 46
+   * - Top static drop, VDD
+     - about 3% (2.97%), with the partitions' power taken as zero
+     - 1.6%
+     - trial top on the partition of run 34
+   * - Top static drop, VSS and VDD_WCB
+     - not yet measured with the bump array
+     - 1.6%
+     - 47
+   * - Memory models
+     - typical only, derated by 10%, so memory timing, power and drop are estimates
+     - 
+     - every run
+   * - DRC, M4.W.3 at the memories' supply pins
+     - 20 markers, each on a memory supply pin (run 21), none in the 422 sampled windows (run 33)
+     - no class beyond a stock block's
+     - 21, 33
+
+Setup is read in functional mode at the slow corner and hold in shift and
+capture at the fast corner. At each partition both miss together, mostly on
+the crossbar pins and, for setup, on the beat pins. The two checks pull the
+same crossbar paths in opposite directions, so no delay in the south strip
+meets both, and moving the clock pin of a partition by one balance buffer
+(about 25 ps) only moves the miss from one side to the other. Both checks
+lose margin to the 5% derates on about 500 ps of clock tree that the port
+reference and the partition registers do not share, and the offset of the
+partitions' registers from the top's core registers differs between the
+corners (section 7.2 and record of runs 34 to 46, section 4). The top's own
+misses are the flush beats into the FIFO and the upward port (setup) and
+paths from the AXI registers to core registers in test mode (hold), which
+hang on the two clock muxes.
+
+The static drop of the top with the bump array is known only for VDD, from
+trials of the grid on a top built on the partition of run 34, in which the
+partitions drew no power (floorplan document, section 5). In those trials M8,
+which spreads the current of the north band from VDD bumps 100 um apart,
+held half of the drop.
+
+The DRC item rests with the sign-off tool. The memories inside the
+partitions have no layout, so at the top the deck sees the pad of each via
+onto their 96 nm M4 supply pins alone and flags M4.W.3, while the runs of the
+partition read those memories as their LEF pins and pass. The pad check of
+the design checks document, section 9, places every such marker on a memory
+supply pin.

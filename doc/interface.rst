@@ -397,7 +397,9 @@ MBIST        [7:4]    PART_FAIL    RO      0      Bit 4+p is set when u_partp fa
 MBIST        [8]      FIFO_FAIL    RO      0      The FIFO register files failed, set in the run at the first failing compare
 ===========  =======  ===========  ======  =====  ==========================================
 
-The counters count events, so several in one cycle add. A read with a
+OCCUPANCY is read from a clk_core copy of the partitions' counts, so a read
+returns the counts of one clk_core cycle earlier. The counters count events,
+so several in one cycle add. A read with a
 corrected half and an uncorrectable half counts in both, and a read counts at
 most one event of each kind, whatever its byte enables. ECC events are
 counted for every merge read and flush read of the data macros whose data is

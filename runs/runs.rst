@@ -351,3 +351,103 @@ area in um2 without macros unless stated.
      - 0 markers (422 windows)
      - 72%
      - record 22
+   * - 34
+     - wcb_part
+     - input register on the registered ready, 480 ps split: repair round
+     - -20.0
+     - -
+     - +9.1
+     - -
+     - 0
+     - 60%
+     - record 34
+   * - 35
+     - wcb_part
+     - 440 ps split: repair round; sign-off slack only
+     - -4.4 (-3.5 sign-off)
+     - -
+     - +11.0 (+0.1 shift, sign-off)
+     - -
+     - 0
+     - 60%
+     - record 34
+   * - 36 to 39
+     - wcb_part
+     - test-mode hold in own constraints, then setup again, xb_valid at 420 ps, second round
+     - -26.5 to -4.4
+     - -
+     - +11.0
+     - -
+     - 0
+     - 60%
+     - record 34
+   * - 40
+     - wcb_part
+     - clusters of 24 within 40 um, ICGx1 gates
+     - -15.6
+     - -
+     - +10.5
+     - -
+     - 0
+     - 60%
+     - record 34
+   * - 41, 42
+     - wcb_part
+     - clusters of 40 within 50 um, ICGx1 gates
+     - -4.3
+     - -4.3
+     - +10.3
+     - -
+     - 0
+     - 61%
+     - record 34
+   * - 43
+     - wcb_part
+     - repair round's hold margin 6 ps
+     - +1.5
+     - 0
+     - +7.5
+     - -
+     - 0
+     - 61%
+     - record 34
+   * - 44
+     - wcb_part
+     - whole sign-off run of run 43
+     - see record 34
+     - -
+     - -
+     - -
+     - -
+     - 61%
+     - record 34
+   * - 45
+     - wcb_top
+     - repair round on run 43's views; sign-off slack only
+     - +3.9 (-11.5 sign-off)
+     - -
+     - +10.4 (-30.0 shift, sign-off)
+     - -
+     - 0
+     - 72%
+     - record 34
+   * - 46
+     - wcb_top
+     - rebuilt on run 43's views; sign-off slack only
+     - -5.2 (-18.0 sign-off)
+     - -377
+     - +9.8 (-25.2 shift, sign-off)
+     - -
+     - 0
+     - 72%
+     - record 34
+   * - 47
+     - wcb_top
+     - whole sign-off run of run 46
+     - see record 34
+     - -
+     - -
+     - -
+     - -
+     - 72%
+     - record 34
