@@ -88,8 +88,9 @@ ci-early: place
 # Last netlist of the flow against the RTL
 ci-equiv: equiv equiv-case
 
-# Scan shift, four-state reset, off state and UPF, each with its failing case
-ci-own: own-checks own-check-cases
+# Scan shift, four-state reset, off state and UPF, the hand-off views and the
+# clock report, each with its failing case
+ci-own: own-checks own-check-cases views views-check-case clock-report-case
 
 # ----------------------------------------------------------------------------
 # Sign-off
