@@ -11,8 +11,8 @@ partitions' crossbar input pins, and static drop. These runs remove the
 crossbar pins from the partition's clock-gate enables, split the crossbar
 budget again, make both clock trees shallower, repair test-mode hold in the
 repair round, and feed the top from one bump array as the plan's floorplan
-section gives it. Both levels were rebuilt from synthesis and signed off
-again (runs 44 and 47).
+section gives it. Both levels were rebuilt from synthesis. The partition
+was signed off again (run 44); the top's whole run was not made.
 
 2. Causes and changes
 =====================
@@ -174,3 +174,22 @@ Runs 36 to 39 took the partition's test-mode inputs at 20 ps in their own
 budgets, which moved the padding to the top's strip; run 40 on returned to
 0 ps. Run 38's synthesis read the new budget and gave another netlist, so
 its later stages differ from run 37's.
+
+7. Sign-off and rebuild
+=======================
+
+Run 44, the partition's whole run on run 43, ended in SIGNOFF PASS (28 pass,
+6 not applicable): setup +0.80 ps, hold +2.83 ps, static drop 0.63%, power
+142.8 mW (estimate). Its first attempt stopped at the gate-level run of
+test=power on the final netlist: the scheduler's reservation check had no
+stop in test mode, where the partitions shift scan data into the
+candidates; the check now stops there (commit "Stop the scheduler's reservation checks in test mode").
+
+A clean clone of commit 0c746d0 rebuilt the partition's repair round byte
+for byte, and its top differed from run 46, whose synthesis had read run
+42's partition view. Run 48 rebuilt the top here from synthesis and matched
+the clone's DEF byte for byte (md5 b54e97e0...): -6.0 ps setup and +9.7 ps
+hold after its repair round. The clone's continuous integration failed on
+the top's clock tree stage (-1.6 ps, not then listed); the rows now follow
+run 48. Its whole sign-off run, flat timing and IR maps of both rails were
+not made in this session, so run 46's sign-off slack stands for the top.

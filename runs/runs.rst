@@ -413,8 +413,8 @@ area in um2 without macros unless stated.
      - record 34
    * - 44
      - wcb_part
-     - whole sign-off run of run 43
-     - see record 34
+     - whole sign-off run of run 43: SIGNOFF PASS
+     - +0.80 (sign-off)
      - -
      - -
      - -
@@ -441,12 +441,12 @@ area in um2 without macros unless stated.
      - 0
      - 72%
      - record 34
-   * - 47
+   * - 48
      - wcb_top
-     - whole sign-off run of run 46
-     - see record 34
-     - -
-     - -
+     - rebuilt from the committed files on run 43's views, as a clean clone does; no sign-off run
+     - -6.0
+     - -14.5
+     - +9.7
      - -
      - -
      - 72%

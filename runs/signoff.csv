@@ -3,18 +3,18 @@ wcb_part,bench_beats_per_kcycle,1000
 wcb_part,bench_cycles,9654
 wcb_part,bench_flush_latency_cycles,13
 wcb_part,bench_writes_per_kcycle,1000
-wcb_part,cell_area_um2,13628.9
+wcb_part,cell_area_um2,13726.5
 wcb_part,core_area_um2,35015.3
 wcb_part,die_area_um2,35831.8
 wcb_part,excepted_endpoints,0
 wcb_part,exceptions,6
-wcb_part,hold_slack_ns,0.009588
+wcb_part,hold_slack_ns,0.00283
 wcb_part,period_ns,0.6667
-wcb_part,power_mw,142.372
-wcb_part,setup_slack_ns,0.012963
-wcb_part,synth_cells,70990
+wcb_part,power_mw,142.841
+wcb_part,setup_slack_ns,0.000799
+wcb_part,synth_cells,70879
 wcb_part,timed_endpoints,119925
-wcb_part,wire_length_um,678752
+wcb_part,wire_length_um,690961
 wcb_top,bench_beats_per_kcycle,1000
 wcb_top,bench_cycles,9654
 wcb_top,bench_flush_latency_cycles,13
