@@ -123,3 +123,133 @@ foreach name $partitions {
   puts [format "clock: %s pin %.1f ps before, %d buffers of %.1f ps taken out, %d put in, %.1f ps after" \
     $name $before [llength $removed] $step $added $arrival]
 }
+
+# ---------------------------------------------------------------------------
+# Port stage registers
+# ---------------------------------------------------------------------------
+# The ready clamp's stage and the port's reset synchronizer, which the
+# placement stage moves to the south strip under each ready pin, get a leaf
+# of their own there, and were clocked 50 to 75 ps before the mean (run 49:
+# 8 of 373 port registers beyond the 33 ps that the clock check allows).
+# A chain of buffers in front of their clock pins, one a port, brings them
+# to the mean, and is kept from later repair as the partition pins' chains.
+proc stage_clock_pins {index} {
+  global port_stage_cells
+  set pins {}
+  foreach pattern $port_stage_cells {
+    foreach cell [get_cells [string map [list %d $index] $pattern]] {
+      lappend pins [get_pins -of_objects $cell -filter "name == CLK"]
+    }
+  }
+  if {![llength $pins]} {
+    error "clock: no port stage registers for port $index"
+  }
+  return $pins
+}
+
+proc mean_pin_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Buffers of the chain in front of a port's stage registers, nearest first.
+proc stage_chain {pin} {
+  set block [ord::get_db_block]
+  set name  [get_full_name $pin]
+  set slash [string last / $name]
+  set net   [[[$block findInst [string range $name 0 [expr {$slash - 1}]]] \
+    findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  set chain {}
+  while {$net ne "NULL"} {
+    set driver [driver_inst $net]
+    if {$driver eq "NULL" || ![string match port_clk_pad* [$driver getName]]} {
+      break
+    }
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# The registers of a port may hang on different leaves, so each group on
+# one clock net gets its own chain.
+proc net_groups {pins} {
+  set groups [dict create]
+  foreach pin $pins {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict values $groups
+}
+
+foreach index [lsearch -all $partitions *] {
+  foreach pins [net_groups [stage_clock_pins $index]] {
+    set before  [mean_pin_arrival $pins]
+    set chain   [stage_chain [lindex $pins 0]]
+    set step    $pad_step
+    if {[llength $chain]} {
+      set first [pin_arrival [get_pins [[lindex $chain end] getName]/A]]
+      set step  [expr {max(($before - $first) / [llength $chain], 1.0)}]
+    }
+    set removed {}
+    if {$before - $core_mean >= $step && [llength $chain]} {
+      set count [expr {min([llength $chain], int(floor(($before - $core_mean) / $step)))}]
+      foreach inst [lrange $chain 0 [expr {$count - 1}]] {
+        unset_dont_touch [get_cells [$inst getName]]
+        lappend removed [$inst getName]
+      }
+      if {[llength $removed]} {
+        remove_buffers {*}$removed
+      }
+      estimate_again
+    }
+    set added 0
+    set arrival [expr {[llength $removed] ? [mean_pin_arrival $pins] : $before}]
+    if {$balance_parasitics eq "" && [llength $removed] == 0} {
+      set missing [expr {int(round(($core_mean - $before) / $step))}]
+    } else {
+      set missing $pad_limit
+    }
+    while {[llength $removed] == 0 && $added < $missing && $added < $pad_limit && \
+           $arrival + $step / 2 < $core_mean} {
+      set pad [insert_buffer -buffer_cell $pad_buffer -load_pins $pins \
+        -buffer_name port_clk_pad -net_name port_clk_pad]
+      set_dont_touch $pad
+      incr added
+      if {$balance_parasitics ne ""} {
+        estimate_again
+        set now  [mean_pin_arrival $pins]
+        set step [expr {max($now - $arrival, 1.0)}]
+        set arrival $now
+      } else {
+        set arrival [expr {$arrival + $step}]
+      }
+    }
+    puts [format "clock: port %d, %d stage registers %.1f ps before, %d buffers of %.1f ps taken out, %d put in, %.1f ps after, mean %.1f ps" \
+      $index [llength $pins] $before [llength $removed] $step $added $arrival $core_mean]
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Clock layers for the added clock nets
+# ---------------------------------------------------------------------------
+# The router keeps the clock layers for nets marked as clocks. The scan_clk
+# trunk and the delay chains are made by insert_buffer as signal nets, and
+# were routed mostly on M2 (run 48: 70 um of M2 on each trunk stage, 40 to
+# 50 ps a stage at the slow corner). Marked as clocks, they take the clock
+# layers and are estimated with the clock wires' resistance.
+set marked 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {$name eq $test_clock_port || [string match scan_clk_trunk* $name] || \
+      [string match scan_clk_pad* $name] || [string match clk_axi_pad* $name] || \
+      [string match clk_part_pad* $name] || [string match port_clk_pad* $name]} {
+    if {[$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+  }
+}
+puts "clock: $marked added clock nets marked for the clock layers"
