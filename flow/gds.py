@@ -91,5 +91,11 @@ for cell in layout.each_cell():
 if empty:
     sys.exit(f"gds: {len(empty)} cells without layout, first {sorted(empty)[:5]}")
 
-layout.write(os.path.join(out_dir, f"{stage}.gds"))
+# The stream carries no dates, so a rebuild from the same database gives the
+# same file, and a level's sign-off run still matches its GDS afterwards
+# (run 55: a rebuilt partition GDS that differed only in its dates made the
+# top's drop analysis take the partitions at zero power).
+fixed = db.SaveLayoutOptions()
+fixed.gds2_write_timestamps = False
+layout.write(os.path.join(out_dir, f"{stage}.gds"), fixed)
 print(f"gds: {out_dir}/{stage}.gds, {layout.cells()} cells, top {top.name}")
