@@ -282,8 +282,8 @@ vertical width may not be an even multiple of its minimum) flags the pad.
 No pad on such a pin can pass that rule and the deck's 24 nm grid rule for
 M4 edges at once, so the markers come from the memories' missing metal, not
 from the grid. The partition's own sign-off runs show no such marker; the
-top's run 21 showed 20, all inside partition u_part3, and they stand in
-``signoff/pending`` as the tool's item.
+top's run 21 showed 20, all inside partition u_part3, and they stood in
+``signoff/pending`` as the tool's item until runs without them removed it.
 
 ``checks/drc_pin_pads.py`` shows that no other M4.W.3 marker hides among
 them. It reads the sign-off DRC run's ``drc/violations.txt``, places the M4
@@ -298,7 +298,10 @@ line without five fields or a value that does not parse ends in exit 2.
 
 On run 21's top, the script placed 3,230 pins and found all 20 markers on
 them. Run 33's DRC sampled 422 of the top's 2,106 windows and met no such
-marker, so the script had none to place there; the cause stands.
+marker, so the script had none to place there; the cause stands. The
+top's whole runs 49 and 55 drew 422 windows too, met no M4.W.3 marker and
+passed drc, so no row stands for the item now; the windows are a sample, so
+the script still runs on every sign-off folder.
 
 10. Known weaknesses
 ====================

@@ -407,6 +407,23 @@ buffer is kept from later repair. The pins are balanced again on the global
 routes and once more in the repair round on the extraction, which in run 22
 found them 50 to 70 ps late against the estimates of the earlier stages.
 
+The test clock's trunk from the ``scan_clk`` pin to the core mux and the
+delay chains are made by ``insert_buffer`` as signal nets. They are marked
+as clock nets, so that the router keeps them on the clock layers M4 to M7:
+as signal nets the trunk ran mostly on M2, at 40 to 56 ps a stage (run 49).
+A port's reference shares the trunk with the registers that it times but
+earns no credit for it, so the trunk's spread between late and early
+arrival comes off hold in shift and capture; on the clock layers the
+crossbar pins got 9 to 14 ps of that hold back (record 49, section 4).
+
+The ready clamp's stage and the port reset synchronizers stand in the
+south strip under each ready pin on a leaf of their own, and were clocked
+62 to 74 ps before the mean (run 49), beyond the 5% of the period that the
+clock check allows for registers on port paths. A chain of ``BUFx4`` in
+front of their clock pins, one for each port and leaf, brings them to the
+mean, balanced on the estimates and again on the global routes and the
+extraction, like the partition pins.
+
 The depth of the trees follows from their stages. The partition's farthest
 register lies about 290 um from its pin, which takes about six stages of 35
 to 47 ps each at the slow corner, and a clock gate and its leaf add about
@@ -416,26 +433,29 @@ trunk buffers 60 to 75 ps each on their long wires, the gate about 55 ps and
 each balance buffer about 25 ps. Under 5% derates an unshared clock path
 costs about a tenth of its depth on a path between two branches, so a tree
 of half the depth would give the partitions' crossbar pins about 25 ps more.
-The trees of the signed layouts, measured by ``make clock-report``, are
-listed below in ps.
+The trees of run 54, measured by ``make clock-report`` on the flow's
+extraction, are listed below in ps.
 
 ============================  ==========  ==========  ==========  ==========
 Mean arrival at               func SS     func FF     shift SS    shift FF
 ============================  ==========  ==========  ==========  ==========
 partition registers, alone    259.3       160.1       259.3       160.1
-top core registers            535.8       339.0       817.6       528.0
-partitions' registers, top    542 to 553  337 to 350  832 to 844  534 to 547
+top core registers            596.3       383.5       811.9       508.4
+partitions' registers, top    599 to 610  373 to 390  819 to 830  504 to 521
 ============================  ==========  ==========  ==========  ==========
 
-The partition figures are from run 43 and the top's from the layout that run
-46 signs. The partitions' clock pins arrive at 292 to 304 ps at the slow
-corner. The partitions' registers are balanced to the top's at the slow
-corner within 6 to 18 ps, and at the fast corner they arrive up to 11 ps
-later in functional mode and up to 19 ps later in shift, since the top's core registers hang on chains of small
-buffers and the partition pins on long wires, which scale less between the
-corners. That difference, and the derates on about 500 ps of unshared tree,
-leave the crossbar pins without a window that meets setup at the slow
-corner and hold in test mode at the fast one (record 34, section 4).
+The partition figures are from run 43, whose layout run 54 rebuilt byte for
+byte. The partitions' clock pins arrive at 349 to 361 ps at the slow corner
+in func. The partitions' registers are balanced to the top's at the slow
+corner within 2 to 14 ps; at the fast corner they arrive from 10 ps before
+to 7 ps after the top's in functional mode and from 4 ps before to 13 ps
+after in shift. The sign-off's extraction, which gives each cut the kit's
+via resistance, puts the mean about 19 ps later than the flow's (record
+49, section 3). That difference, and the derates on the unshared tree,
+leave 71 crossbar pins of ``u_part0`` and ``u_part3`` without a window that
+meets setup at the slow corner and hold in test mode (down to -4.9 ps in
+run 53, record 49, section 4); at the other pins the hold miss is smaller
+than the setup that a hold buffer costs.
 
 Once the tree is built, the constraints are read again, so that the port
 budgets count from the mean clock arrival at the registers. Setup is then

@@ -18,8 +18,9 @@ specification. This document gives what the chip must provide and what it
 receives. Run numbers refer to the run table.
 
 The layouts described here are the partition of run 43 and the top of run
-46, which is built on that partition. Their whole sign-off runs are runs 44
-and 47. Section 12 lists what stays open, with the latest figure of each
+54, which is built on that partition; run 54 rebuilt both from the
+committed files. Their whole sign-off runs are runs 56 and 57.
+Section 12 lists what stays open, with the latest figure of each
 item. Figures taken from earlier layouts say so and name their runs.
 
 2. Outline
@@ -465,16 +466,17 @@ the mean arrival of the clock of the port at the registers of the level, not fro
 the clock pin. The chip must therefore time the block as a sink whose clock
 insertion delay is that mean arrival. The mean arrivals of the layouts
 described here are listed below in ps, from the partition of run 43 and the
-top layout of run 46 (floorplan document, section 9). They count from the
+top layout of run 54 on the flow's extraction (floorplan document, section
+9); the sign-off's extraction puts the top's mean about 19 ps later. They count from the
 clk_core or clk_axi pin in functional mode and from the scan_clk pin in
 shift, and those of the partition alone from its clk pin.
 
 ================================  ==========  ==========  ==========  ==========
 Registers                         func SS     func FF     shift SS    shift FF
 ================================  ==========  ==========  ==========  ==========
-top core registers                535.8       339.0       817.6       528.0
-top AXI registers                 502.0       300.5
-partitions' registers in the top  542 to 553  337 to 350  832 to 844  534 to 547
+top core registers                596.3       383.5       811.9       508.4
+top AXI registers                 537.9       322.4
+partitions' registers in the top  599 to 610  373 to 390  819 to 830  504 to 521
 partition registers, alone        259.3       160.1       259.3       160.1
 ================================  ==========  ==========  ==========  ==========
 
@@ -721,9 +723,10 @@ as black boxes. The sign-off timing of the top rests on the partition
 abstract, and the flat timing of both levels checks it. That check last ran
 on the layouts that runs 28 and 33 checked.
 
-The items that stay open are listed below with their latest figures. The
-timing figures of run 46 come from the timing checks of sign-off alone, and
-the whole sign-off runs 44 and 47 measure the same layouts in full.
+The items that stay open are listed below with their latest figures, from
+the whole sign-off run 57 of the top unless a row says otherwise. Windows
+are the sum of setup in func at the slow corner and hold in test mode at a
+crossbar pin, from the sign-off's extraction (record 49, section 4).
 
 .. list-table::
    :header-rows: 1
@@ -733,66 +736,51 @@ the whole sign-off runs 44 and 47 measure the same layouts in full.
      - Figure
      - Limit
      - Run
-   * - Top timing at the pins of u_part0
-     - setup -8.6 ps, hold -15.5 ps, 24.1 ps together
+   * - Top hold in shift and capture at the crossbar pins
+     - -21.9 ps at the slow corner, -18.3 ps at the fast one (691 endpoints)
      - 0 ps
-     - 46
-   * - Top timing at the pins of u_part1
-     - setup -18.0 ps, hold -0.6 ps, 18.6 ps together
+     - 57
+   * - Crossbar windows, worst pin of each partition
+     - u_part0 -4.9 ps (62 pins below 0), u_part1 +0.6 ps, u_part2 +0.2 ps,
+       u_part3 -3.2 ps (9 pins)
      - 0 ps
-     - 46
-   * - Top timing at the pins of u_part2
-     - setup -15.8 ps, hold -9.5 ps, 25.3 ps together
+     - 53 (the same layout as 57)
+   * - Top setup on its own paths
+     - -7.4 ps, u_part3's flush beats into the FIFO's register files (15 endpoints, estimate)
      - 0 ps
-     - 46
-   * - Top timing at the pins of u_part3
-     - setup +1.9 ps, hold -25.2 ps, 23.3 ps together
-     - 0 ps
-     - 46
-   * - Top timing on its own paths
-     - setup -10.8 ps, hold -24.7 ps
-     - 0 ps
-     - 46
-   * - Top static drop, VDD
-     - about 3% (2.97%), with the partitions' power taken as zero
+     - 57
+   * - Top static drop
+     - VDD 2.85%, VSS 2.59%, VDD_WCB 2.29%, each partition at the 142.8 mW of its own run (estimates)
      - 1.6%
-     - trial top on the partition of run 34
-   * - Top static drop, VSS and VDD_WCB
-     - not yet measured with the bump array
-     - 1.6%
-     - 47
+     - 57
    * - Memory models
      - typical only, derated by 10%, so memory timing, power and drop are estimates
      - 
      - every run
-   * - DRC, M4.W.3 at the memories' supply pins
-     - 20 markers, each on a memory supply pin (run 21), none in the 422 sampled windows (run 33)
-     - no class beyond a stock block's
-     - 21, 33
 
-Setup is read in functional mode at the slow corner and hold in shift and
-capture at the fast corner. At each partition both miss together, mostly on
-the crossbar pins and, for setup, on the beat pins. The two checks pull the
-same crossbar paths in opposite directions, so no delay in the south strip
-meets both, and moving the clock pin of a partition by one balance buffer
-(about 25 ps) only moves the miss from one side to the other. Both checks
-lose margin to the 5% derates on about 500 ps of clock tree that the port
-reference and the partition registers do not share, and the offset of the
-partitions' registers from the top's core registers differs between the
-corners (section 7.2 and record of runs 34 to 46, section 4). The top's own
-misses are the flush beats into the FIFO and the upward port (setup) and
-paths from the AXI registers to core registers in test mode (hold), which
-hang on the two clock muxes.
+Hold is read in shift and capture, setup in functional mode. At 71
+crossbar pins of u_part0 and u_part3 the two miss together, so no delay in
+the south strip meets both; at the other pins the hold miss is smaller than
+the setup that a hold buffer costs, because a buffer's delay at the fast
+corner is about 0.6 of that at the slow one. A port's reference earns no
+credit for the clock path that it shares with the partition's registers,
+so the 5% derates act on all of it: in test mode that path includes the
+test clock's trunk from the west edge, which now runs on the clock layers
+(record 49, section 3).
 
-The static drop of the top with the bump array is known only for VDD, from
-trials of the grid on a top built on the partition of run 34, in which the
-partitions drew no power (floorplan document, section 5). In those trials M8,
-which spreads the current of the north band from VDD bumps 100 um apart,
-held half of the drop.
+The static drop of the top with the plan's bump array was measured in run
+57 with each partition at the 142.8 mW of its own run 56. VDD and VSS drop
+most at the clock buffers of the FIFO's register files in the north band
+(2.85% and 2.59%), between the band's bump row and the die's north edge,
+and VDD_WCB at ``u_part3`` (2.29%). The partition's own drop, 0.63%, comes
+on top inside each partition. Three grid designs were measured for VDD on
+trial tops (floorplan document, section 5), where M8 held half of the drop.
+The drop maps of every rail of both levels are in ``doc/images``
+(``ir_wcb_part_*.png`` from run 56, ``ir_wcb_top_*.png`` from run 57, drawn
+by ``checks/ir_map.py``); they rest on the memories' typical-only models and
+are estimates.
 
-The DRC item rests with the sign-off tool. The memories inside the
-partitions have no layout, so at the top the deck sees the pad of each via
-onto their 96 nm M4 supply pins alone and flags M4.W.3, while the runs of the
-partition read those memories as their LEF pins and pass. The pad check of
-the design checks document, section 9, places every such marker on a memory
-supply pin.
+The DRC item that rested with the sign-off tool (M4.W.3 at the 96 nm M4
+supply pins of the memories inside the partitions) shows no marker in the
+top's runs 49 and 55, whose drc passes. The pad check of the design checks
+document, section 9, still places any such marker on a memory supply pin.

@@ -451,3 +451,73 @@ area in um2 without macros unless stated.
      - -
      - 72%
      - record 34
+   * - 49
+     - wcb_top
+     - whole sign-off run of run 48: SIGNOFF FAIL (clocks: 8 port registers 62 to 74 ps before the mean)
+     - -20.9 (sign-off)
+     - -
+     - -32.6 (shift, sign-off)
+     - -
+     - 0
+     - 72%
+     - record 49
+   * - 50
+     - wcb_top
+     - trial: test clock trunk and delay chains on the clock layers; sign-off slack only
+     - -22.8 (-19.6 sign-off)
+     - -110
+     - +10.4 (-18.2 shift, sign-off)
+     - -
+     - -
+     - 72%
+     - record 49
+   * - 51
+     - wcb_top
+     - trial: run 50, hold repair with inputs 14.8 ps before the mean; not kept
+     - -23.4 (-20.1 sign-off)
+     - -621
+     - +10.4 (-10.3 shift, sign-off)
+     - -
+     - -
+     - 72%
+     - record 49
+   * - 52
+     - wcb_top
+     - trial: run 51 with port stage chains; sign-off slack and clocks
+     - -12.6 (-13.8 sign-off)
+     - -681
+     - +10.1 (-19.1 shift, sign-off)
+     - -
+     - -
+     - 72%
+     - record 49
+   * - 53
+     - wcb_top
+     - trial: run 50 with port stage chains; sign-off slack and clocks (clocks pass)
+     - -13.4 (-7.4 sign-off)
+     - -312
+     - +10.0 (-21.9 shift, sign-off)
+     - -
+     - -
+     - 72%
+     - record 49
+   * - 54
+     - both
+     - rebuilt from commit 052fa67 with make; partition as run 43, top as run 53, byte for byte
+     - -13.4 (top)
+     - -312 (top)
+     - +10.0 (top)
+     - -
+     - -
+     - 72% (top)
+     - record 49
+   * - 55
+     - wcb_top
+     - whole sign-off run of run 54: SIGNOFF OPEN (slack, ir)
+     - -7.4 (sign-off)
+     - -
+     - -21.9 (shift, sign-off)
+     - -
+     - 0
+     - 72%
+     - record 49
