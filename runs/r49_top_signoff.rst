@@ -132,12 +132,20 @@ static drop 0.63% on VDD_WCB and 0.62% on VSS (estimates). The layout is run 43'
 
 Run 57, the top's whole run again (``signoff run signoff/wcb_top.toml -j 14
 --record``) on the same layout after run 56, counted each partition with
-the 142.84 mW of its own run and passed every check but slack and ir up to lvs; its drc was still running when this record was written. Its slack is run
-55's. Its static drop, the first with the partitions' power and the plan's
-bump array at once, is VDD 2.85% and VSS 2.59% at the FIFO's clock buffers
+the 142.84 mW of its own run (power 646.4 mW in all, estimate) and ended in
+SIGNOFF OPEN: 27 checks pass, among them drc (3,101 s on 422 sampled
+windows, no M4.W.3 marker), lvs, levels, clocks and the gate-level runs,
+and slack and ir stay open as listed. Its slack is run 55's. Its static
+drop, as in run 49, is VDD 2.85% and VSS 2.59% at the FIFO's clock buffers
 in the north band (459.6, 263.3 um and 339.5, 263.5 um), between the band's
 bump row and the die's north edge, and VDD_WCB 2.29% at ``u_part3``, all
-against 1.6% (estimates: typical-only memories).
+against 1.6% (estimates: typical-only memories). The verdict lines of the
+two runs read:
+
+::
+
+    SIGNOFF PASS wcb_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN wcb_top (not signed off): 27 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
 
 6. Flat timing
 ==============

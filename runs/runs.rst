@@ -521,3 +521,23 @@ area in um2 without macros unless stated.
      - 0
      - 72%
      - record 49
+   * - 56
+     - wcb_part
+     - whole sign-off run of run 54 (run 43's layout, GDS without dates): SIGNOFF PASS
+     - +0.80 (sign-off)
+     - -
+     - +2.83 (sign-off)
+     - -
+     - 0
+     - 61%
+     - record 49
+   * - 57
+     - wcb_top
+     - whole sign-off run of run 54 after run 56: SIGNOFF OPEN (slack, ir)
+     - -7.4 (sign-off)
+     - -
+     - -21.9 (shift, sign-off)
+     - -
+     - 0
+     - 72%
+     - record 49

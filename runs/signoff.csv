@@ -19,16 +19,16 @@ wcb_top,bench_beats_per_kcycle,1000
 wcb_top,bench_cycles,9654
 wcb_top,bench_flush_latency_cycles,13
 wcb_top,bench_writes_per_kcycle,1000
-wcb_top,cell_area_um2,2552.7
+wcb_top,cell_area_um2,2563.67
 wcb_top,core_area_um2,205041
 wcb_top,die_area_um2,207282
 wcb_top,excepted_endpoints,98
 wcb_top,exceptions,12
-wcb_top,hold_slack_ns,-0.032615
+wcb_top,hold_slack_ns,-0.021911
 wcb_top,max_delays_ns,0.6667
 wcb_top,period_ns,0.6667
-wcb_top,power_mw,646.486
-wcb_top,setup_slack_ns,-0.020909
+wcb_top,power_mw,646.422
+wcb_top,setup_slack_ns,-0.007434
 wcb_top,synth_cells,6635
 wcb_top,timed_endpoints,14929
-wcb_top,wire_length_um,460275
+wcb_top,wire_length_um,462548
