@@ -721,7 +721,7 @@ through a memory and all power and drop figures are estimates. They have no
 layout either, so the GDS holds them as empty cells and DRC and LVS read them
 as black boxes. The sign-off timing of the top rests on the partition
 abstract, and the flat timing of both levels checks it. That check last ran
-on the layouts that runs 28 and 33 checked.
+on the sign-off folders of runs 56 and 57 (record 49, section 6).
 
 The items that stay open are listed below with their latest figures, from
 the whole sign-off run 57 of the top unless a row says otherwise. Windows

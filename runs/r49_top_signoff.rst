@@ -152,7 +152,8 @@ two runs read:
 
 ``make flat-timing`` on the sign-off folders of runs 44 and 55 (the
 partition's layout is the same in both of its runs) read both levels'
-netlists and extractions flat:
+netlists and extractions flat; run again on the folders of runs 56 and 57
+it gave the same figures, each miss listed (exit 0):
 
 =================  =========  =========  ==============================================
 Mode and corner    Setup      Hold       Worst path
@@ -172,3 +173,6 @@ check does not: the AXI registers hang behind 22 ``BUFx4`` delay buffers
 (eight in front of the ``clk_axi`` mux's test input, fourteen behind it),
 which shrink more at the fast corner than the core registers' tree, whose
 delay is mostly wire. The misses stand in ``signoff/pending``.
+
+``checks/drc_pin_pads.py`` read the drc markers of runs 56 and 57: no
+M4.W.3 marker at either level (752 and 3,230 memory supply pins placed).
