@@ -315,6 +315,18 @@ monitor added to a scratch copy of the line match, and in a flood of 200
 writes to one sector with the credits held, the highest count was 6. This
 rests on that reasoning and those runs, and no proof of it has been run.
 
+While a crossbar port's valid is low, the testbench drives random values on
+its address, data, byte enable, poison and source lines in every cycle. They
+come from a generator of their own, started from the run's seed, so the
+writes of each run are the same as with idle lines at zero. The input
+register loads those lines whenever ready is high, so logic that treats a
+register without an accepted write as a write now sees enabled and poisoned
+bytes. This catches the mutant that holds ``in_fresh`` at 1
+(``wcb_xb_in.sv``, line 149), which survived while idle lines were zero. An
+idle register then reports poison events that no write caused, and the
+``poison``, ``regs`` and ``reset_core`` runs fail on POISON_CNT and the
+error log.
+
 The top's mutant run (run 33) left five survivors. The testbench now
 catches three of them, and the other two reach no port of the top in any
 case that was tried.

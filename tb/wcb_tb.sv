@@ -286,14 +286,21 @@ module wcb_tb;
   // Random numbers
   // ==========================================================================
 
-  // A private generator keeps every simulator on the same stimulus for a seed.
-  int unsigned rng_state = 32'h2545_f491;
+  // A private generator keeps every simulator on the same stimulus for a
+  // seed. The values on idle crossbar lines take a second one, so that they
+  // leave the stimulus of each seed as it was.
+  int unsigned rng_state  = 32'h2545_f491;
+  int unsigned idle_state = 32'h6a09_e667;
+
+  function automatic int unsigned xorshift32(inout int unsigned state);
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
 
   function automatic int unsigned rand32();
-    rng_state ^= rng_state << 13;
-    rng_state ^= rng_state >> 17;
-    rng_state ^= rng_state << 5;
-    return rng_state;
+    return xorshift32(rng_state);
   endfunction
 
   function automatic int unsigned rand_below(int unsigned limit);
@@ -447,14 +454,31 @@ module wcb_tb;
           xb_busy[p]    = 1;
         end
       end
-      xb_valid[p]  = xb_busy[p];
-      xb_addr[p]   = xb_busy[p] ? xb_current[p].addr   : '0;
-      xb_data[p]   = xb_busy[p] ? xb_current[p].data   : '0;
-      xb_be[p]     = xb_busy[p] ? xb_current[p].be     : '0;
-      xb_poison[p] = xb_busy[p] ? xb_current[p].poison : '0;
-      xb_src[p]    = xb_busy[p] ? xb_current[p].src    : '0;
+      xb_valid[p] = xb_busy[p];
+      if (xb_busy[p]) begin
+        xb_addr[p]   = xb_current[p].addr;
+        xb_data[p]   = xb_current[p].data;
+        xb_be[p]     = xb_current[p].be;
+        xb_poison[p] = xb_current[p].poison;
+        xb_src[p]    = xb_current[p].src;
+      end
+      else begin
+        drive_idle(p);
+      end
     end
   endtask
+
+  // The crossbar gives its data lines no meaning while valid is low, and
+  // the input register loads them on ready alone. Random values there show
+  // any state that an idle cycle reaches.
+  function automatic void drive_idle(int port);
+    for (int i = 0; i < 8; i++)
+      xb_data[port][32*i +: 32] = xorshift32(idle_state);
+    xb_addr[port]   = {8'(xorshift32(idle_state)), xorshift32(idle_state)};
+    xb_be[port]     = xorshift32(idle_state);
+    xb_poison[port] = xorshift32(idle_state);
+    xb_src[port]    = 12'(xorshift32(idle_state));
+  endfunction
 
   task automatic sample_ports();
     for (int p = 0; p < 4; p++) begin
@@ -1052,12 +1076,8 @@ module wcb_tb;
     axil_aresetn = 1'b0;
     for (int p = 0; p < 4; p++) begin
       xb_valid[p]    = 1'b0;
-      xb_addr[p]     = '0;
-      xb_data[p]     = '0;
-      xb_be[p]       = '0;
-      xb_poison[p]   = '0;
-      xb_src[p]      = '0;
       xb_busy[p]     = 0;
+      drive_idle(p);
       xb_idle_pct[p] = 0;
       xb_accepted[p] = 0;
     end
@@ -3084,6 +3104,9 @@ module wcb_tb;
     if (rng_state == 0)
       rng_state = 1;
     sb.rng_state = rand32();
+    idle_state = 32'h6a09_e667 ^ (seed * 32'h85eb_ca6b);
+    if (idle_state == 0)
+      idle_state = 1;
     init_inputs();
     power_up();
 
