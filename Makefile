@@ -5,6 +5,9 @@
 SHELL   := /bin/bash
 BUILD   := build
 THREADS ?= 4
+# The sign-off command may run wider than the flow, whose results repeat
+# exactly only at a fixed thread count.
+SIGNOFF_THREADS ?= $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Tool invocations
@@ -101,8 +104,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 
 signoff: $(PART)/eco.gds abstract $(TOP)/eco.gds
 	status=0; \
-	signoff run signoff/wcb_part.toml -j $(THREADS) --out $(SIGNOFF_OUT)/wcb_part || status=1; \
-	signoff run signoff/wcb_top.toml -j $(THREADS) --out $(SIGNOFF_OUT)/wcb_top || status=1; \
+	signoff run signoff/wcb_part.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/wcb_part || status=1; \
+	signoff run signoff/wcb_top.toml -j $(SIGNOFF_THREADS) --out $(SIGNOFF_OUT)/wcb_top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing FLAT_PART_OUT=$(SIGNOFF_OUT)/wcb_part FLAT_TOP_OUT=$(SIGNOFF_OUT)/wcb_top || status=1; \
 	$(MAKE) ir-maps IR_PART_OUT=$(SIGNOFF_OUT)/wcb_part IR_TOP_OUT=$(SIGNOFF_OUT)/wcb_top || status=1; \
