@@ -436,6 +436,12 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# A level whose supply straps change once the routing is done names them in
+# a grid script of its own.
+if {[file exists flow/grid_band_$level.tcl]} {
+  source flow/grid_band_$level.tcl
+}
+
 # ---------------------------------------------------------------------------
 # Outputs and reports
 # ---------------------------------------------------------------------------

@@ -126,7 +126,8 @@ floorplan-check-case: $(PART)/place.odb
 PYTHON_EXE ?= python3
 
 $(BUILD)/%/eco.odb: $(BUILD)/%/final.odb \
-                    $$(call stamps,$$(call LAYOUT_SETTINGS,$$*) $(REPORT_SCRIPTS) flow/eco.tcl $$(wildcard flow/balance_$$*.tcl))
+                    $$(call stamps,$$(call LAYOUT_SETTINGS,$$*) $(REPORT_SCRIPTS) flow/eco.tcl \
+                      $$(wildcard flow/balance_$$*.tcl flow/grid_band_$$*.tcl))
 	LEVEL=$* $(PNR) flow/eco.tcl
 
 $(BUILD)/%/eco.gds: $(BUILD)/%/eco.odb $(call stamps,flow/gds.py)

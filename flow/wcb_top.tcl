@@ -91,6 +91,11 @@ set core_m8_width  2.0
 set core_m8_pitch  9.0
 set core_m8_offset 2.7
 set pin_layer     M9
+# Above the partition row the switched supply keeps only its lowest M8 strap,
+# which joins the partitions' switched grids, and the other straps there
+# carry the always-on supply (floorplan document, section 5).
+set band_m8_keep  1
+set band_m8_net   VDD
 
 # ---------------------------------------------------------------------------
 # Routing layers
