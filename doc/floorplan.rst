@@ -225,7 +225,8 @@ The partition runs on ``VDD_WCB`` and ``VSS``, and the top on ``VDD`` and
      - none
      - over each partition 1.6 um ``VDD_WCB`` and ``VSS`` straps, each net
        every 5.4 um, elsewhere 2 um straps of all three nets, each net every
-       9 um and 1 um apart
+       9 um and 1 um apart; in the north band ``VDD_WCB`` keeps only its
+       lowest strap and the other four carry ``VDD``
    * - M9
      - none
      - 1.6 um straps of all three nets in turn, each net every 8.4 um and
@@ -278,6 +279,21 @@ half of the drop. The third widened M8 outside the partitions from 1.6 um
 every 8.1 um to 2 um every 9 um and put the FIFO register files at the core's
 north edge (3.04%). The flow keeps the second grid with the wider M8 and the
 register files where they were.
+
+A fourth design changes only the north band's M8. Above the partition row
+``VDD_WCB`` has no load, and its five M8 straps there only join the four
+partitions' switched grids to each other. The lowest of them is kept for
+that, and the other four become ``VDD`` straps, with vias to the ``VDD``
+straps of M7 and M9 at every crossing, so that ``VDD`` has ten M8 straps
+in the band in place of six (``flow/grid_band_wcb_top.tcl``). The repair
+round makes the change once its routing is done, because M8 carries no
+signal. Made in the floorplan's grid, the same change made every later
+stage run again, and the tree and the repairs came out differently: run 59
+read -32.9 ps of setup at sign-off against -7.4 ps. On the layout of run 54
+the worst ``VDD`` drop fell from 2.85% to 2.33% (run 60, estimate), under
+the 2.4% that the requirements allow a rail that the top feeds alone;
+``VSS`` (2.59%) and ``VDD_WCB`` (2.29%) did not change, and neither did
+timing.
 
 Taps (``TAPCELL_ASAP7_75t_R``) are placed every 25 um in each row and at both
 ends of each row, so every cell lies within 30 um of a tap. Row pieces too short

@@ -721,10 +721,10 @@ through a memory and all power and drop figures are estimates. They have no
 layout either, so the GDS holds them as empty cells and DRC and LVS read them
 as black boxes. The sign-off timing of the top rests on the partition
 abstract, and the flat timing of both levels checks it. That check last ran
-on the sign-off folders of runs 56 and 57 (record 49, section 6).
+on the sign-off folders of run 61 (record 58).
 
 The items that stay open are listed below with their latest figures, from
-the whole sign-off run 57 of the top unless a row says otherwise. Windows
+the whole sign-off run 61 of the top unless a row says otherwise. Windows
 are the sum of setup in func at the slow corner and hold in test mode at a
 crossbar pin, from the sign-off's extraction (record 49, section 4).
 
@@ -739,20 +739,20 @@ crossbar pin, from the sign-off's extraction (record 49, section 4).
    * - Top hold in shift and capture at the crossbar pins
      - -21.9 ps at the slow corner, -18.3 ps at the fast one (691 endpoints)
      - 0 ps
-     - 57
+     - 61
    * - Crossbar windows, worst pin of each partition
      - u_part0 -4.9 ps (62 pins below 0), u_part1 +0.6 ps, u_part2 +0.2 ps,
        u_part3 -3.2 ps (9 pins)
      - 0 ps
-     - 53 (the same layout as 57)
+     - 53 (the same signal layout as 61)
    * - Top setup on its own paths
      - -7.4 ps, u_part3's flush beats into the FIFO's register files (15 endpoints, estimate)
      - 0 ps
-     - 57
+     - 61
    * - Top static drop
-     - VDD 2.85%, VSS 2.59%, VDD_WCB 2.29%, each partition at the 142.8 mW of its own run (estimates)
-     - 1.6%
-     - 57
+     - VDD 2.33%, VSS 2.59%, VDD_WCB 2.29%, each partition at the 142.9 mW of its own run (estimates)
+     - 1.6% (2.4% in the requirements for VDD)
+     - 61
    * - Memory models
      - typical only, derated by 10%, so memory timing, power and drop are estimates
      - 
@@ -769,14 +769,18 @@ test clock's trunk from the west edge, which now runs on the clock layers
 (record 49, section 3).
 
 The static drop of the top with the plan's bump array was measured in run
-57 with each partition at the 142.8 mW of its own run 56. VDD and VSS drop
-most at the clock buffers of the FIFO's register files in the north band
-(2.85% and 2.59%), between the band's bump row and the die's north edge,
-and VDD_WCB at ``u_part3`` (2.29%). The partition's own drop, 0.63%, comes
-on top inside each partition. Three grid designs were measured for VDD on
-trial tops (floorplan document, section 5), where M8 held half of the drop.
+61 with each partition at the 142.9 mW of its own run in the same
+``make signoff``. VDD and VSS drop most at the clock buffers of the FIFO's
+register files in the north band (2.33% and 2.59%), between the band's bump
+row and the die's north edge, and VDD_WCB at ``u_part3`` (2.29%). The
+partition's own drop, 0.63%, comes on top inside each partition. Four grid
+designs were measured for VDD (floorplan document, section 5), where M8
+held half of the drop; the last gives the north band's M8 straps of the
+switched supply, which has no load there, to VDD, and took VDD from 2.85%
+to 2.33% (record 58). The requirements allow VDD, which the top feeds
+alone, 2.4% at the measured power; the limit holds it to the shared 1.6%.
 The drop maps of every rail of both levels are in ``doc/images``
-(``ir_wcb_part_*.png`` from run 56, ``ir_wcb_top_*.png`` from run 57, drawn
+(``ir_wcb_part_*.png`` and ``ir_wcb_top_*.png`` from run 61, drawn
 by ``checks/ir_map.py``); they rest on the memories' typical-only models and
 are estimates.
 

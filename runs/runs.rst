@@ -541,3 +541,43 @@ area in um2 without macros unless stated.
      - 0
      - 72%
      - record 49
+   * - 58
+     - both
+     - make signoff from a clean checkout of 873de11: partition SIGNOFF PASS; top stopped in drc, superseded by run 60
+     - +0.80 / -7.4 (sign-off)
+     - -
+     - +2.83 / -21.9 (shift, sign-off)
+     - -
+     - 0 (partition)
+     - 61% / 72%
+     - record 58
+   * - 59
+     - wcb_top
+     - north band M8 straps of VDD_WCB given to VDD in the floorplan grid; tree and repairs changed
+     - -32.9 (sign-off)
+     - -
+     - -20.9 (shift FF, sign-off)
+     - -
+     - -
+     - 72%
+     - record 58
+   * - 60
+     - wcb_top
+     - the same change in the repair round after routing (commit 6bbfad4); VDD 2.33%
+     - -7.4 (sign-off)
+     - -
+     - -21.9 (shift, sign-off)
+     - -
+     - -
+     - 72%
+     - record 58
+   * - 61
+     - both
+     - make signoff from a clean checkout of 6bbfad4: partition SIGNOFF PASS, top SIGNOFF OPEN (slack, ir)
+     - +0.80 / -7.4 (sign-off)
+     - -
+     - +2.83 / -21.9 (shift, sign-off)
+     - -
+     - 0
+     - 61% / 72%
+     - record 58
