@@ -120,5 +120,10 @@ failed check or script; the top's open items are listed in
   drop maps of all five rails drawn (``doc/images``), pad check 0 M4.W.3
   markers at both levels.
 
+``make clock-report`` on run 61's build gave the table of run 54 in the
+floorplan document, section 9, to the tenth of a picosecond: mean arrival
+at the top's core registers 596.3 ps (func, slow), 811.9 ps (shift, slow);
+partition pins at 349.2 to 360.6 ps, their registers at 598.7 to 610.1 ps.
+
 Continuous integration (``.ci/run`` with an empty home folder) passed on a
 clean clone of commit 6bbfad4 in about 30 minutes.
