@@ -225,6 +225,10 @@ module wcb_tb;
   longint       order_earliest [4][$];
   longint       order_latest [4][$];
 
+  // Ports of the lines that end on the upward port, in order
+  bit           line_log_on;
+  int           line_log [$];
+
   // Expected error counts
   int unsigned  expected_corr;
   int unsigned  expected_uncorr;
@@ -552,6 +556,8 @@ module wcb_tb;
     end
     sb.beat(up_addr, up_data, up_mask, up_poison, up_last);
     line_open_at_port = !up_last;
+    if (line_log_on && up_last)
+      line_log.push_back(int'(up_addr[34:27]) - 'h90);
     if (order_on && up_last)
       check_order(up_addr[34:2]);
   endtask
@@ -1162,6 +1168,8 @@ module wcb_tb;
     capture_run         = 0;
     order_on            = 0;
     clear_order();
+    line_log_on         = 0;
+    line_log.delete();
     expected_corr       = 0;
     expected_uncorr     = 0;
     wcb_tb_mem_pkg::flip_armed = 0;
@@ -1968,6 +1976,111 @@ module wcb_tb;
     wait_ports();
     push_random(200, 16, 500);
     wait_ports();
+    drain();
+    test_grant_order();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Grant order with the FIFO near full
+  // ------------------------------------------------------------------------
+  // Credits are held and lines of port 3 are flushed until STATUS.FIFO_LEVEL
+  // reads the level asked for, so the last grant went to partition 3.
+  task automatic fill_fifo(int level, int line);
+    bit [31:0] value;
+    int        beats;
+    int        polls;
+    credit_mode = CREDIT_HOLD;
+    axi_read(REG_STATUS, value);
+    for (int round = 0; round < 40 && int'(value[6:0]) < level; round++) begin
+      beats = level - int'(value[6:0]);
+      if (beats > 4)
+        beats = 4;
+      for (int s = 0; s < beats; s++)
+        push_write(3, sector_addr(3, line + round, s), '1);
+      wait_ports();
+      step(4);
+      flush_command();
+      polls = 0;
+      do begin
+        axi_read(REG_STATUS, value);
+        polls++;
+      end while (value[12] && polls < 50);
+    end
+    if (int'(value[6:0]) != level)
+      fail($sformatf("FIFO level %0d after the fill, expected %0d", value[6:0], level));
+  endtask
+
+  // Ports 0 and 2 hold a one-beat line each when a flush command starts, and
+  // port 1 offers its line a given number of cycles later. The order in which
+  // the three lines leave is returned as a string of port numbers.
+  task automatic grant_order_case(int level, int offset, int line, output string order);
+    // Last grant to partition 3
+    if (level == 0) begin
+      push_write(3, sector_addr(3, 1000 + 50 * line, 0), '1);
+      wait_ports();
+      step(4);
+      flush_command();
+      wait_out();
+    end
+    else
+      fill_fifo(level, 1000 + 50 * line);
+    push_write(0, sector_addr(0, line, 0), '1);
+    push_write(2, sector_addr(2, line, 0), '1);
+    wait_ports();
+
+    // Every case starts in an even cycle, so that the clk_axi phase and the
+    // lanes' read slots line up with the flush command in the same way.
+    step(20);
+    if (cycle % 2 != 0)
+      step();
+
+    // Flush command and the late write
+    line_log.delete();
+    line_log_on = 1;
+    fork
+      flush_command();
+      begin
+        step(offset);
+        push_write(1, sector_addr(1, line, 0), '1);
+      end
+    join
+    step(40);
+    credit_mode = CREDIT_FREE;
+    wait_out();
+    line_log_on = 0;
+    order = "";
+    foreach (line_log[i])
+      if (line_log[i] < 3)
+        order = {order, $sformatf("%0d", line_log[i])};
+  endtask
+
+  // With an empty FIFO the sweep finds the first offset at which partition
+  // 1 asks only after partition 2 has been granted, so line 1 leaves last.
+  // A grant must not wait on the FIFO while four beats can be reserved, so
+  // the order at that offset and the one before must repeat with 56 beats
+  // held, where the first two grants still fit in the 64.
+  task automatic test_grant_order();
+    string low [8];
+    string high;
+    int    split;
+    split = -1;
+    for (int k = 0; k < 8 && split < 0; k++) begin
+      grant_order_case(0, k, 700 + k, low[k]);
+      if (k > 0 && low[k - 1] == "012" && low[k] == "021")
+        split = k;
+    end
+    if (split < 0) begin
+      fail("no offset of the sweep moved line 1 behind line 2");
+      return;
+    end
+    for (int k = split - 1; k <= split; k++) begin
+      grant_order_case(56, k, 710 + k, high);
+      $display("backpressure: offset %0d, lines leave in port order %s with the FIFO empty, %s with 56 beats",
+               k, low[k], high);
+      if (high != low[k])
+        fail($sformatf("lines leave in port order %s with 56 beats in the FIFO, %s with none",
+                       high, low[k]));
+    end
   endtask
 
   // ------------------------------------------------------------------------
