@@ -328,8 +328,8 @@ idle register then reports poison events that no write caused, and the
 error log.
 
 The top's mutant run (run 33) left five survivors. The testbench now
-catches three of them, and the other two reach no port of the top in any
-case that was tried.
+catches three of them through the parts described next, and the other two
+are described with the current draw below.
 
 Two survivors act only in test mode, so the ``reset_core`` run ends with a
 part in capture mode. There ``test_mode`` is 1, ``scan_en`` is 0 and
@@ -363,40 +363,67 @@ ends one cycle later, and flush commands complete only in even cycles, so
 the two latencies must differ by one. They are 13 and 12 cycles, and both
 are 13 without the reset.
 
-The two remaining survivors of run 33 are listed below, with the evidence
-that neither reaches a port. Both were applied to a scratch copy of the RTL
-and run with every testbench run, and every output of the top matched the
-unmutated design in every cycle.
+The top's mutant check on the current RTL (bench, coverage and mutants)
+draws 30 mutants. Three of them survived the testbench as it stood: the two
+left from run 33 and a new one in the partition's beat register. With the
+grant order case below, the same draw leaves two survivors, so 28 of the 30
+and all 20 control mutants are caught, with the coverage at 99.6% of lines
+and 98.4% of branches. The three mutants are listed below.
 
-- Bit 1 of the constant 4 in the held-beat sum of the flush scheduler
-  inverted (``wcb_flush_sched.sv``, line 100). A grant in flight then
-  counts as 6 beats, so the scheduler is more cautious and the FIFO cannot
-  overflow. When 55 or 56 of the 64 beats are held or reserved, a second
-  grant in consecutive cycles comes one cycle late, against rule T2 of the
-  partition interface. The FIFO then holds at least 39 beats, so the upward
-  port is paced by its credits and does not show the delay. The delay could
-  only let a third partition that asks in that very cycle go first, which
-  changes the order of lines from different partitions, and the testbench
-  does not judge that order. A further scratch run with the credits held
-  filled the FIFO to every level from 51 to 61 beats before a flush of all
-  four partitions and met that case 50 times, with the same outputs.
-- The test enable of ``u_part1``'s clock gate held at 1
-  (``wcb_clock_gate.sv``, line 11). The partition clock then runs while its
-  enable is low, which happens only in OFF_REQ once the clocks have stopped,
-  in OFF, and from a core reset until WAKE. The partition is held in reset
-  and clamped at those times, and every power-on runs 16 cycles of reset
-  with the clock on before the clamps open. A monitor on the scratch copy
-  counted the edges from the ninth cycle on, once the testbench's reset has
-  acted. It found 1,258 of them in the ``power`` run, the most of any run,
-  each with the partition in reset and isolated. The extra edges cost only
-  clock power.
+=================================================  ============================  ====================================
+Mutant                                             Place                         Caught by
+=================================================  ============================  ====================================
+Constant 4 of the held-beat sum read as 6          ``wcb_flush_sched.sv``, 100   Grant order case, ``backpressure``
+Test enable of ``u_part1``'s clock gate held at 1  ``wcb_clock_gate.sv``, 11     Survives
+Beat register loads ``fb_poison`` in every cycle   ``wcb_flush_eng.sv``, 437     Survives
+=================================================  ============================  ====================================
 
-The mutant draw on the current RTL also picks the load enable of the
-partition's beat register held at 1 for ``fb_poison`` (``wcb_flush_eng.sv``,
-line 437), which survives as well. The register then also loads outside the
-READY and SEND states, while ``fb_valid`` is low and nothing in the top
-takes the beat. Applied to the scratch copy, it too left every output of the
-top unchanged in every cycle of every testbench run.
+With bit 1 of the constant 4 inverted, the scheduler counts a grant in
+flight as 6 beats. When 55 or 56 beats are in the FIFO's register files, a
+second grant in consecutive cycles then comes one cycle late, against rule
+T2 of the partition interface. The FIFO is that full only when the upward
+port is paced by its credits, so the delay shows only in the order of lines
+from different partitions, when a third partition starts to ask in the cycle
+of the late grant. The ``backpressure`` run ends with that case. Ports 0 and
+2 each hold a one-beat line when a flush command is written, and port 1
+offers a one-beat line a set number of cycles after the command. With the
+FIFO empty, a sweep over that offset finds the first one at which line 1
+leaves after line 2 (offset 2 on the current RTL). At that offset and the
+one before it, the case is repeated with the credits held and STATUS.FIFO_LEVEL
+at 56, where the first two grants still fit in the 64 beats, so the lines
+must leave in the same order. On the mutant, line 1 leaves second at offset
+2 and the run fails with ``lines leave in port order 012 with 56 beats in
+the FIFO, 021 with none``. The case adds about 1,600 cycles to the run.
 
-Like the pending count above, these survivors rest on reasoning and scratch
+With the test enable of ``u_part1``'s clock gate held at 1, the partition
+clock runs while its enable is low. This happens only in OFF_REQ once the
+clocks have stopped, in OFF, and from a core reset until WAKE. The interface
+specification (section 3.5, step 6) states that the clock stops there, but
+the partition is then held in reset and clamped, and every power-on runs 16
+cycles of reset with the clock on before the clamps open. A monitor on a
+scratch copy counted 1,258 such edges in the ``power`` run, each with the
+partition in reset and isolated, and the extra edges cost only clock
+power. A check that counts the edges at the clock pins of the four
+partitions and allows none between two samples with ``pm_off_req`` high
+passed every run on the RTL and failed the ``power`` and ``mbist`` runs on
+the mutant (``partition 1 clock ran with pm_off_req high``). It reads pins
+inside the design, which the sign-off design check does not allow in the
+testbench, so it is not part of the testbench and the mutant survives.
+
+With the load enable of the beat register held at 1 for ``fb_poison``, the
+register also loads outside the READY and SEND states, while ``fb_valid`` is
+low. The interface specification (section 5.1) gives ``fb_poison`` a meaning
+only with ``fb_valid``, and the top writes the FIFO only in the beat cycles
+that it counts from its own send, so no rule is broken and no check is
+written for it.
+
+The clock gate and beat register mutants were each applied to a scratch copy
+of the RTL, the beat register in all four partitions, and every output of the
+top matched the unmutated design in every cycle of all twelve runs. The
+partition's own mutant check (bench, coverage and mutants) caught 30 of its
+30 mutants and 19 of its 20 control mutants, with one more proved
+equivalent. Its survivor is the pending-count bit described at the start of
+this section.
+
+Like the pending count, these two survivors rest on reasoning and scratch
 runs, and no proof of them has been run.
