@@ -581,3 +581,73 @@ area in um2 without macros unless stated.
      - 0
      - 61% / 72%
      - record 58
+   * - 62
+     - both
+     - rebuild of f90a91e on a new machine: DEF and GDS of run 61 byte for byte
+     - -7.4 (sign-off)
+     - -
+     - -21.9 (shift, sign-off)
+     - -
+     - -
+     - -
+     - record 62
+   * - 63
+     - wcb_top
+     - trial: buffer at the scan_clk pin for the clk_axi mux, trunk of BUFx24 every 110 um
+     - -7.6 (sign-off)
+     - -
+     - -18.9 (shift, sign-off)
+     - -
+     - -
+     - -
+     - record 62
+   * - 64
+     - wcb_top
+     - trial: buffer at the scan_clk pin for the clk_axi mux
+     - -17.0 (sign-off)
+     - -
+     - -10.6 (shift, sign-off)
+     - -
+     - -
+     - -
+     - record 62
+   * - 65
+     - both
+     - trial: as 64 with hold buffers kept 15 ps from setup; the partition changed too, dropped
+     - -15.4 (sign-off)
+     - -
+     - -21.6 (shift FF, sign-off)
+     - -
+     - -
+     - -
+     - record 62
+   * - 66
+     - both
+     - trial: as 65 at 8 ps; dropped like 65
+     - -16.4 (sign-off)
+     - -
+     - -22.2 (shift FF, sign-off)
+     - -
+     - -
+     - -
+     - record 62
+   * - 67
+     - wcb_top
+     - trial: as 64 with the top's hold buffers kept 15 ps from setup
+     - -11.1 (sign-off)
+     - -
+     - -22.1 (shift, sign-off)
+     - -
+     - -
+     - -
+     - record 62
+   * - 68
+     - wcb_top
+     - trial: as 67 at 8 ps
+     - -8.2 (sign-off)
+     - -
+     - -18.3 (shift, sign-off)
+     - -
+     - -
+     - -
+     - record 62
