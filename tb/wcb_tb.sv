@@ -219,6 +219,15 @@ module wcb_tb;
   longint       first_beat_mark;
   bit           first_beat_armed;
 
+  // Payload of the last beat
+  bit                     beat_held;
+  logic [BEAT_ADDR_W-1:0] held_addr;
+  logic [DATA_W-1:0]      held_data;
+  logic [BYTES-1:0]       held_mask;
+  logic [BYTES-1:0]       held_poison;
+  logic                   held_last;
+  int unsigned            held_cycles;
+
   // Expected line order on the upward port
   bit           order_on;
   bit [32:0]    order_tag [4][$];
@@ -535,8 +544,11 @@ module wcb_tb;
   // cycles earlier is still unspent.
   task automatic sample_beat();
     int unsigned early_credits;
-    if (!checks_on || scan_shifting())
+    if (!checks_on || scan_shifting()) begin
+      beat_held = 0;
       return;
+    end
+    check_held();
     early_credits = credit_base + returned_hist[(cycle - 3) % 8];
     if (line_open_at_port && up_valid !== 1'b1 && rst_core_n && early_credits > beats_since_reset)
       fail("beats of a line are not consecutive while credits are available");
@@ -555,12 +567,48 @@ module wcb_tb;
       first_beat_mark  = cycle;
     end
     sb.beat(up_addr, up_data, up_mask, up_poison, up_last);
+    hold_beat();
     line_open_at_port = !up_last;
     if (line_log_on && up_last)
       line_log.push_back(int'(up_addr[34:27]) - 'h90);
     if (order_on && up_last)
       check_order(up_addr[34:2]);
   endtask
+
+  // The payload outputs keep the last beat while up_valid is low. A core
+  // reset sets them to zero, so the comparison restarts at the next beat.
+  // A change is reported once and then becomes the value to hold.
+  function automatic void check_held();
+    logic [BYTES-1:0] bytes_changed;
+    if (!rst_core_n)
+      beat_held = 0;
+    if (!beat_held || up_valid === 1'b1)
+      return;
+    held_cycles++;
+    if (up_addr !== held_addr)
+      fail($sformatf("up_addr changed from %h to %h while up_valid is low", held_addr, up_addr));
+    for (int i = 0; i < BYTES; i++)
+      bytes_changed[i] = up_data[8*i +: 8] !== held_data[8*i +: 8];
+    if (bytes_changed != '0)
+      fail($sformatf("up_data changed in bytes %h while up_valid is low", bytes_changed));
+    if (up_mask !== held_mask)
+      fail($sformatf("up_mask changed from %h to %h while up_valid is low", held_mask, up_mask));
+    if (up_poison !== held_poison)
+      fail($sformatf("up_poison changed from %h to %h while up_valid is low", held_poison,
+                     up_poison));
+    if (up_last !== held_last)
+      fail($sformatf("up_last changed from %b to %b while up_valid is low", held_last, up_last));
+    hold_beat();
+  endfunction
+
+  function automatic void hold_beat();
+    beat_held   = 1;
+    held_addr   = up_addr;
+    held_data   = up_data;
+    held_mask   = up_mask;
+    held_poison = up_poison;
+    held_last   = up_last;
+  endfunction
 
   // Lines named in a port's order queue must leave in that order, each
   // within its own window of cycles. The port is read from address bits
@@ -1063,6 +1111,8 @@ module wcb_tb;
     drain();
     step(20);
     sb.cycle = cycle;
+    if (held_cycles == 0)
+      fail("no cycle with up_valid low followed a beat, so the payload hold was not checked");
     sb.final_check();
     $display("SUMMARY test %s cycles %0d writes %0d beats %0d lines %0d bytes in %0d out %0d errors %0d",
              test_name, cycle, sb.writes_seen, sb.beats_seen, sb.lines_seen, sb.bytes_in,
@@ -1130,6 +1180,8 @@ module wcb_tb;
     window_end          = 0;
     window_beats        = 0;
     line_open_at_port   = 0;
+    beat_held           = 0;
+    held_cycles         = 0;
     first_beat_armed    = 0;
     first_beat_mark     = 0;
     write_id            = 0;
