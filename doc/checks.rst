@@ -327,6 +327,25 @@ idle register then reports poison events that no write caused, and the
 ``poison``, ``regs`` and ``reset_core`` runs fail on POISON_CNT and the
 error log.
 
+The interface specification (section 2.3) requires the payload outputs to
+hold the last beat while ``up_valid`` is low. In every cycle with
+``up_valid`` low, the testbench compares ``up_addr``, ``up_data``,
+``up_mask``, ``up_poison`` and ``up_last`` with the last beat and fails with
+the cycle and the signal that changed. The comparison starts again at the
+first beat after a core reset, because the reset sets these outputs to zero,
+and it rests while the scan chains shift. A run in which no such cycle
+follows a beat fails. The port has no ready, so every cycle with
+``up_valid`` high is a transfer and no rule covers a waiting beat. With the
+load enable of the output register held at 1 in a scratch copy of
+``wcb_up_port.sv``, 11 of the 12 runs fail, the ``latency`` run first with
+``up_addr changed from 480000029 to 48000002c while up_valid is low`` in
+cycle 182. The testbench without this comparison passed all 12 runs on that
+mutant. The ``workload`` run still passes on it, because its beats leave back
+to back and its only cycles with ``up_valid`` low come after the last beat,
+when the register reloads the beat that it holds. With the comparison in,
+the design, bench, coverage and mutant checks of the sign-off command pass
+at both levels, with the mutant and coverage figures given below.
+
 The top's mutant run (run 33) left five survivors. The testbench now
 catches three of them through the parts described next, and the other two
 are described with the current draw below.
