@@ -342,7 +342,10 @@ load enable of the output register held at 1 in a scratch copy of
 cycle 182. The testbench without this comparison passed all 12 runs on that
 mutant. The ``workload`` run still passes on it, because its beats leave back
 to back and its only cycles with ``up_valid`` low come after the last beat,
-when the register reloads the beat that it holds. With the comparison in,
+when the register reloads the beat that it holds. Between a core reset and
+the next beat nothing is compared, and the zero payload that the reset
+column of section 2.3 gives is not checked during reset, where the testbench
+checks only ``up_valid``. With the comparison in,
 the design, bench, coverage and mutant checks of the sign-off command pass
 at both levels, with the mutant and coverage figures given below.
 
