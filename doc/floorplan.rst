@@ -471,7 +471,12 @@ via resistance, puts the mean about 19 ps later than the flow's (record
 leave 71 crossbar pins of ``u_part0`` and ``u_part3`` without a window that
 meets setup at the slow corner and hold in test mode (down to -4.9 ps in
 run 53, record 49, section 4); at the other pins the hold miss is smaller
-than the setup that a hold buffer costs.
+than the setup that a hold buffer costs. Hold at the fast corner binds at
+689 of the 1,492 pins, and counted there, with a buffer giving about 0.6
+of its slow-corner delay, about 300 pins have no window (record 62,
+section 3). A buffer at the ``scan_clk`` pin took the port's slew from 128
+to 23 ps and the test clock 47 ps earlier, but the trunk's spread between
+early and late arrival fell by only 2.9 ps (record 62, section 5).
 
 Once the tree is built, the constraints are read again, so that the port
 budgets count from the mean clock arrival at the registers. Setup is then
