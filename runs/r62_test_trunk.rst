@@ -5,7 +5,7 @@ Record 62: the test clock's trunk and the crossbar window
 1. Purpose
 ==========
 
-Runs 62 to 68 rebuild both levels on a new machine, read the window at
+Runs 62 to 69 rebuild both levels on a new machine, read the window at
 every crossbar pin of the top, and try one more change against the
 test-mode hold miss: a faster ``scan_clk`` trunk, with and without a setup
 margin for the repair round's hold buffers. None of the trial layouts was
@@ -101,3 +101,34 @@ No trial was kept. The crossbar pins need about 25 ps more window, which
 the trunk alone does not give: only shallower trees at both levels do
 (floorplan document, section 9). The trials, the rebuild and the pin
 listing are the fourth attempt on the top's slack after records 34 and 49.
+
+7. Run 69: clean checkout of commit c52c590
+===========================================
+
+A clone of commit c52c590 beside the locked limits ran ``make -j2
+THREADS=4 SIGNOFF_THREADS=12 signoff`` from an empty build folder in 65
+minutes (exit 0). Since run 61 only the testbench changed: the grant order
+with the FIFO near full and the upward payload held while ``up_valid`` is
+low (checks document, section 10). Both flows gave run 61's DEF files byte
+for byte (partition 903808a9..., top 7e1058ad...), so the clock report
+of record 58 stands for them.
+
+- SIGNOFF PASS wcb_part: 29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults. Lock compared and passed. Setup +0.80 ps, hold
+  +2.83 ps, power 142.9 mW, drop 0.63% on VDD_WCB (estimates). Mutants
+  30 of 30 caught, and 19 of 20 in control logic with one proved
+  equivalent; the survivor is the pending count's bit 3.
+- SIGNOFF OPEN wcb_top: 28 passed; open: ir, slack; not applicable:
+  frozen, antenna, rebuilt, faults. Setup -7.4 ps (15 endpoints), hold
+  -21.9 ps at the slow corner (83 endpoints) and -18.3 ps at the fast one
+  (691), drop VDD 2.33%, VDD_WCB 2.29%, VSS 2.59% (estimates), power
+  646.7 mW, drc in 1,598 s. Mutants 28 of 30 and 20 of 20 in control
+  logic; the survivors are the clock gate's test enable and the beat
+  register's poison load.
+- Own checks: scan 8 and 36 chains (19,448 and 102,312 compares), reset
+  and off state (68 beats), power intent of both levels, drop maps and the
+  memory pin check (0 markers) passed; flat timing gave the five listed
+  misses (-5.8 ps setup, -22.4 and -40.1 ps hold).
+
+CI (``.ci/run`` with an empty home folder, in a clean clone of c52c590)
+passed in 12 minutes.

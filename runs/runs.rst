@@ -651,3 +651,13 @@ area in um2 without macros unless stated.
      - -
      - -
      - record 62
+   * - 69
+     - both
+     - make signoff from a clean checkout of c52c590 (two new testbench checks): partition SIGNOFF PASS, top SIGNOFF OPEN (slack, ir)
+     - +0.80 / -7.4 (sign-off)
+     - -
+     - +2.83 / -21.9 (shift, sign-off)
+     - -
+     - 0
+     - 61% / 72%
+     - record 62
