@@ -34,11 +34,26 @@ proc driver_inst {net} {
   return NULL
 }
 
-# Buffers of the chain in front of a partition's clock pin, nearest first.
+# Each partition's clock pin is driven by its test mux, whose functional
+# input carries the chain.
+proc test_mux {name} {
+  global partitions part_test_mux
+  set index [lsearch $partitions $name]
+  set inst  [[ord::get_db_block] findInst [format $part_test_mux $index]]
+  if {$inst eq "NULL"} {
+    error "clock: no test mux for $name"
+  }
+  return $inst
+}
+
+# The database gives the name with its brackets escaped, as the timer takes it.
+proc sta_pin {inst term} {
+  get_pins [$inst getName]/$term
+}
+
+# Buffers of the chain in front of a partition's test mux, nearest first.
 proc pad_chain {name} {
-  global part_clock_pin
-  set net   [[[ord::get_db_block] findInst $name] findITerm $part_clock_pin]
-  set net   [$net getNet]
+  set net   [[[test_mux $name] findITerm A1] getNet]
   set chain {}
   while {$net ne "NULL"} {
     set driver [driver_inst $net]
@@ -66,14 +81,37 @@ puts [format "clock: core registers at %.1f ps, partition insertion %.1f ps, pin
   $core_mean $part_insertion $target]
 
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+# In test mode the mux's other input takes the clock ahead of the pads
+# nearest the mux, test_skip of them, so that the partition is clocked that
+# much earlier than in functional mode.
+proc tap_test_clock {name} {
+  global test_skip
+  set mux   [test_mux $name]
+  set chain [pad_chain $name]
+  set skip  [expr {min($test_skip, [llength $chain])}]
+  if {$skip == 0} {
+    set net [[$mux findITerm A1] getNet]
+  } else {
+    set net [[[lindex $chain [expr {$skip - 1}]] findITerm A] getNet]
+  }
+  set test_input [$mux findITerm B1]
+  if {[$test_input getNet] ne $net} {
+    $test_input disconnect
+    $test_input connect $net
+  }
+  return $skip
+}
+
 foreach name $partitions {
   set pin    [get_pins $name/$part_clock_pin]
+  set mux    [test_mux $name]
+  set input  [sta_pin $mux A1]
   set before [pin_arrival $pin]
   set chain  [pad_chain $name]
   set step   $pad_step
   if {[llength $chain]} {
     set first [pin_arrival [get_pins [[lindex $chain end] getName]/A]]
-    set step  [expr {max(($before - $first) / [llength $chain], 1.0)}]
+    set step  [expr {max(([pin_arrival $input] - $first) / [llength $chain], 1.0)}]
   }
 
   # Late pins: the buffers nearest the pin go. Taking one out gains a little
@@ -107,7 +145,7 @@ foreach name $partitions {
   set location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 1.0}]]
   while {[llength $removed] == 0 && $added < $missing && $added < $pad_limit && \
          $arrival + $step / 2 < $target} {
-    set pad [insert_buffer -buffer_cell $pad_buffer -load_pins $pin -location $location \
+    set pad [insert_buffer -buffer_cell $pad_buffer -load_pins $input -location $location \
       -buffer_name clk_part_pad -net_name clk_part_pad]
     set_dont_touch $pad
     incr added
@@ -120,8 +158,9 @@ foreach name $partitions {
       set arrival [expr {$arrival + $step}]
     }
   }
-  puts [format "clock: %s pin %.1f ps before, %d buffers of %.1f ps taken out, %d put in, %.1f ps after" \
-    $name $before [llength $removed] $step $added $arrival]
+  set skipped [tap_test_clock $name]
+  puts [format "clock: %s pin %.1f ps before, %d buffers of %.1f ps taken out, %d put in, %.1f ps after, %d skipped in test mode" \
+    $name $before [llength $removed] $step $added $arrival $skipped]
 }
 
 # ---------------------------------------------------------------------------

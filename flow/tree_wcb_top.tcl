@@ -162,6 +162,38 @@ set_dont_touch [get_nets -of_objects [get_ports $test_clock_port]]
 set_case_analysis 0 [get_ports test_mode]
 
 # ---------------------------------------------------------------------------
+# Test muxes at the partition pins
+# ---------------------------------------------------------------------------
+# The tester's inputs have no hold margin at the crossbar pins, and the test
+# clock's trunk deepens the clock path that the derates act on, so those pins
+# missed hold in shift and capture by up to 21.9 ps with too little setup
+# for a hold buffer (record 62). Each partition pin gets a clock mux whose
+# inputs both take the partition's gated clock, selected by test_mode as the
+# core mux is. The balance below builds its chain on the functional input,
+# and the test input skips part of that chain.
+set db [ord::get_db]
+set select_net   [[[$block findInst $core_mux_cell] findITerm B2] getNet]
+set select_n_net [[[$block findInst $core_mux_cell] findITerm A2] getNet]
+foreach name $partitions index [lsearch -all $partitions *] {
+  set part_pin [[$block findInst $name] findITerm $part_clock_pin]
+  set gated    [$part_pin getNet]
+  lassign [$part_pin getAvgXY] found pin_x pin_y
+  set mux [odb::dbInst_create $block [$db findMaster $test_mux_cell] [format $part_test_mux $index]]
+  set out [odb::dbNet_create $block [format $part_test_mux $index]_clk]
+  $out setSigType CLOCK
+  [$mux findITerm A1] connect $gated
+  [$mux findITerm A2] connect $select_n_net
+  [$mux findITerm B1] connect $gated
+  [$mux findITerm B2] connect $select_net
+  $part_pin disconnect
+  $part_pin connect $out
+  [$mux findITerm Y] connect $out
+  $mux setLocation $pin_x [expr {$pin_y + $dbu}]
+  $mux setPlacementStatus PLACED
+}
+puts "clock: [llength $partitions] partition pins behind test muxes"
+
+# ---------------------------------------------------------------------------
 # Partition clock pins
 # ---------------------------------------------------------------------------
 set balance_parasitics -placement

@@ -133,6 +133,15 @@ set report_paths  10
 # Clock cells placed at the root and at each partition's clock pin
 set clock_root_cells       u_clk_ctrl.u_core_mux.*
 set part_gate_cells        u_clk_ctrl.g_part*%d*.u_gate.*
+# Test mux in front of each partition pin, selected as the core mux is
+set core_mux_cell          u_clk_ctrl.u_core_mux.u_mux
+set test_mux_cell          AO22x2_ASAP7_75t_L
+set part_test_mux          clk_part_test_mux%d
+# The test input of each partition's mux skips the two pads of the balance
+# chain nearest the mux, about 30 ps at the fast corner. The crossbar pins
+# missed hold in shift and capture by up to 18.3 ps there, and the
+# partitions' outputs into the top kept 44.8 ps (run 62).
+set test_skip              2
 set part_clock_pin         clk
 set part_insertion_file    build/wcb_part/wcb_part_slow.insertion
 # The largest buffers at the root and on the trunks to the partitions took
