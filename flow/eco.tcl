@@ -24,6 +24,30 @@ foreach corner $corners {
   read_spef -corner $corner $out_dir/final.spef
 }
 
+# On a level that names them, some inputs are repaired against a later
+# arrival than their budget, and paths between two clocks against a larger
+# setup uncertainty, where sign-off's extraction reads their setup lower
+# than this round does. The constraints are read again several times
+# below, and each time the later arrival is set again.
+proc tighten_inputs {} {
+  global eco_inputs_max eco_setup_uncertainty clock_port
+  if {[info exists eco_setup_uncertainty]} {
+    foreach {from to uncertainty} $eco_setup_uncertainty {
+      set_clock_uncertainty -setup $uncertainty -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+  if {![info exists eco_inputs_max]} {
+    return
+  }
+  lassign $eco_inputs_max patterns arrival
+  foreach clock [all_clocks] {
+    if {[get_name [get_property $clock sources]] eq $clock_port} {
+      set_input_delay {*}[at_mean_arrival [get_name $clock]] -max $arrival [get_ports $patterns]
+    }
+  }
+}
+tighten_inputs
+
 # ---------------------------------------------------------------------------
 # Cells and nets as routed
 # ---------------------------------------------------------------------------
@@ -141,11 +165,125 @@ dict for {name entry} $split_nets {
 puts "eco: $split scan enable buffers for far loads, $strengthened drivers made x8"
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold buffers that the earlier stages put in on estimated wires can stand
+# on paths that the extraction finds short of setup (run 71: three on a
+# flush beat into the FIFO, 115 ps at the slow corner, with 76 ps of hold to
+# spare at the fast one). On a level that asks for it, one such buffer on
+# each path comes out, the slowest whose delay at the fast corner leaves the
+# worst hold through it, in functional mode and in the level's test
+# constraints, at least the level's figure.
+proc path_pin_arrival {path pin} {
+  foreach point [get_property $path points] {
+    if {[get_full_name [get_property $point pin]] eq $pin} {
+      return [get_property $point arrival]
+    }
+  }
+  return ""
+}
+proc hold_through {name} {
+  set paths [find_timing_paths -path_delay min -through [get_pins $name/Y] -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  set path  [lindex $paths 0]
+  set start [path_pin_arrival $path [get_full_name [get_pins $name/A]]]
+  set end   [path_pin_arrival $path [get_full_name [get_pins $name/Y]]]
+  if {$start eq "" || $end eq ""} {
+    return ""
+  }
+  list [get_property $path slack] [expr {$end - $start}]
+}
+proc trim_hold_buffers {} {
+  global eco_setup_margin eco_trim_hold_keep eco_trim_test_constraints sdc_file
+  set short_paths {}
+  set candidates  {}
+  foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 5000 -endpoint_path_count 1] {
+    set buffers {}
+    foreach point [get_property $path points] {
+      set pin  [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      if {[string match hold* [get_name $cell]] && [string match BUF* [get_property $cell ref_name]]} {
+        lappend buffers [get_full_name $cell]
+      }
+    }
+    if {[llength $buffers]} {
+      lappend short_paths $buffers
+      lappend candidates {*}$buffers
+    }
+  }
+  set candidates [lsort -unique $candidates]
+  set room {}
+  foreach name $candidates {
+    set found [hold_through $name]
+    if {$found ne ""} {
+      lassign $found slack delay
+      dict set room $name [list [expr {$slack - $delay}] $delay]
+    }
+  }
+  foreach test_sdc $eco_trim_test_constraints {
+    delete_clock -all
+    read_sdc $test_sdc
+    set_propagated_clock [all_clocks]
+    foreach name [dict keys $room] {
+      set found [hold_through $name]
+      lassign [dict get $room $name] left delay
+      if {$found eq ""} {
+        set left -1e9
+      } else {
+        set left [expr {min($left, [lindex $found 0] - $delay)}]
+      }
+      dict set room $name [list $left $delay]
+    }
+  }
+  delete_clock -all
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  tighten_inputs
+  set_case_analysis 0 [get_ports scan_en]
+  set trimmed {}
+  foreach buffers $short_paths {
+    set done 0
+    foreach name $buffers {
+      if {$name in $trimmed} {
+        set done 1
+      }
+    }
+    if {$done} {
+      continue
+    }
+    set pick  ""
+    set worth 0
+    foreach name $buffers {
+      if {![dict exists $room $name]} {
+        continue
+      }
+      lassign [dict get $room $name] left delay
+      if {$left >= $eco_trim_hold_keep && $delay > $worth} {
+        set pick  $name
+        set worth $delay
+      }
+    }
+    if {$pick ne ""} {
+      lappend trimmed $pick
+    }
+  }
+  if {[llength $trimmed]} {
+    remove_buffers {*}$trimmed
+  }
+  puts "eco: [llength $trimmed] of [llength $candidates] hold buffers on paths short of setup taken out"
+}
+if {[info exists eco_trim_hold_keep]} {
+  trim_hold_buffers
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # On a level that asks for it, every input may change right at the mean
 # clock arrival while hold is repaired, as in shift and capture, 20 ps
-# earlier than in functional mode. The functional setup stays in view, so
+# earlier than in functional mode, or at the level's own offsets from it. The functional setup stays in view, so
 # this pads the inputs only as far as setup allows. The functional
 # constraints are read again for the reports.
 if {[info exists eco_test_inputs_at_mean] && $eco_test_inputs_at_mean} {
@@ -156,9 +294,18 @@ if {[info exists eco_test_inputs_at_mean] && $eco_test_inputs_at_mean} {
   foreach port [get_ports {test_mode scan_en}] {
     set test_inputs [delete_from_list $test_inputs $port]
   }
+  set test_min 0
+  if {[info exists eco_test_input_min]} {
+    set test_min $eco_test_input_min
+  }
   foreach clock [all_clocks] {
     if {[get_name [get_property $clock sources]] eq $clock_port} {
-      set_input_delay {*}[at_mean_arrival [get_name $clock]] -min 0 $test_inputs
+      set reference [at_mean_arrival [get_name $clock]]
+      set_input_delay {*}$reference -min $test_min $test_inputs
+      if {[info exists eco_test_inputs_later]} {
+        lassign $eco_test_inputs_later patterns later
+        set_input_delay {*}$reference -min $later [get_ports $patterns]
+      }
     }
   }
 }
@@ -201,6 +348,7 @@ if {[info exists eco_test_constraints]} {
   delete_clock -all
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+  tighten_inputs
 
   # The test modes' hold repair sizes cells on functional paths too (run 36:
   # -26.5 ps into the line match's clock-gate enables), so setup is repaired
@@ -229,6 +377,14 @@ puts "eco: [llength [lsort -unique $short_ends]] ends buffered after hold repair
 if {[info exists eco_second_round] && $eco_second_round} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin
+}
+
+# The repairs leave some paths near their setup limit behind hold buffers
+# that the first trim did not see (run 75: two on a flush beat into the
+# FIFO, 6.5 ps short at sign-off with 46 ps of hold in shift), so the trim
+# runs once more.
+if {[info exists eco_trim_hold_keep]} {
+  trim_hold_buffers
 }
 
 # Case analysis holds scan_en and test_mode constant, and the timer then
@@ -267,12 +423,15 @@ foreach pin [get_pins */SE] {
 puts "eco: $strengthened drivers of scan enable pins made x8"
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+tighten_inputs
 
 # Repair, and the slew repair above, leave some weak buffers on long wires
 # that the repair prices too high to change (run 30: BUFx2 with 100 to 124 ps
-# of slew on flush beats into the upward port). On a level that asks for it,
-# each BUFx2 or BUFx3 on a path within the setup margin, or the level's own
-# margin for this, whose output slew passes the aim becomes a BUFx6f. The nets that this round made have no
+# of slew on flush beats into the upward port; run 77: a BUFx4f with 72 ps
+# on the long wire from pm_sleep_req, 0.3 ps short at sign-off). On a level
+# that asks for it, each BUFx2, BUFx3 or BUFx4f on a path within the setup
+# margin, or the level's own margin for this, whose output slew passes the
+# aim becomes a BUFx6f. The nets that this round made have no
 # extraction, so their wires are estimated from the placement first, and the
 # extraction is read again for the rest.
 if {[info exists eco_weak_buffer_slew]} {
@@ -292,7 +451,7 @@ if {[info exists eco_weak_buffer_slew]} {
         continue
       }
       set cell [get_cells -of_objects $pin]
-      if {![regexp {^BUFx[23]f?_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> vt]} {
+      if {![regexp {^BUFx([23]f?|4f)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> drive vt]} {
         continue
       }
       if {[get_property $pin slew_max] < $eco_weak_buffer_slew || \
@@ -336,6 +495,7 @@ if {[info exists eco_scan_hold_constraints]} {
   delete_clock -all
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+  tighten_inputs
 }
 
 # ---------------------------------------------------------------------------
@@ -449,7 +609,11 @@ write_db      $out_dir/eco.odb
 write_def     $out_dir/eco.def
 write_verilog $out_dir/eco.v
 
-# The timer sees the extraction only once it is read back from SPEF.
+# The timer sees the extraction only once it is read back from SPEF. The
+# report times the level's own constraints, without the round's targets.
+delete_clock -all
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/eco.spef
 foreach corner $corners {

@@ -195,9 +195,10 @@ set eco_weak_buffer_margin 30
 set eco_scan_hold_constraints constraints/wcb_top_shift.sdc
 # Asynchronous inputs that the tester drives as data in test mode, the first
 # synchronizer stages that they reach, and the hold buffers of each stage
+# (three left a stage 9.1 ps short in shift at the slow corner, run 73)
 set eco_test_data_ports    {rst_core_n axil_aresetn pm_rail_good}
 set eco_test_data_stages   *sync_first*
-set eco_test_data_buffers  3
+set eco_test_data_buffers  4
 # Hold is repaired with every input at the mean clock arrival, as in test
 # mode, and functional setup in view. Repair in the test modes' own
 # constraints, where functional setup is out of view, took the crossbar
@@ -206,6 +207,31 @@ set eco_test_data_buffers  3
 # 39's partition views), while the test modes' hold missed only at the
 # crossbar pins without it.
 set eco_test_inputs_at_mean 1
+# Against the mean, test mode reads hold lower than functional mode by the
+# derates on the test clock's trunk, and at the crossbar pins 11.5 ps higher,
+# since the partitions are clocked earlier in test mode: shift at the fast
+# corner read 7.9 to 8.9 ps below functional hold at all 1,492 crossbar
+# pins with its 20 ps lower input budget (run 73), and two other inputs
+# missed by up to 9.1 ps after a repair at the mean. The repair takes the
+# inputs 10 ps before the mean and the crossbar inputs 12 ps after it.
+set eco_test_input_min     -10
+# Sign-off read the crossbar inputs' setup 14.3 ps below the round's own
+# (run 74: -14.1 against +0.2 ps, hold buffers at each pin that missed), and
+# each of those pins kept at least 20 ps of hold in test mode at the fast
+# corner after the delay that setup needs came out. The round repairs them
+# against an 18 ps later arrival than their 330 ps budget (15 ps left 14
+# pins of u_part1 up to 1.0 ps short, run 75).
+set eco_inputs_max         {{xb*_valid xb*_addr* xb*_data* xb*_be* xb*_poison xb*_src*} 348}
+# Sign-off read the FIFO level's path from clk_core into the AXI read data
+# 12.8 ps below the round's own (run 76: -1.4 against +11.4 ps), so paths
+# from clk_core to clk_axi are repaired with 35 ps of setup uncertainty in
+# place of 20.
+set eco_setup_uncertainty  {clk_core clk_axi 35}
+set eco_test_inputs_later  {{xb*_valid xb*_addr* xb*_data* xb*_be* xb*_poison xb*_src*} 12}
+# Hold kept when a hold buffer leaves a path short of setup, the round's own
+# margin and 4 ps for the rest of the round
+set eco_trim_hold_keep     10
+set eco_trim_test_constraints {constraints/wcb_top_shift.sdc}
 
 # ---------------------------------------------------------------------------
 # Global routing
