@@ -24,11 +24,11 @@ wcb_top,core_area_um2,205041
 wcb_top,die_area_um2,207282
 wcb_top,excepted_endpoints,98
 wcb_top,exceptions,12
-wcb_top,hold_slack_ns,-0.021911
+wcb_top,hold_slack_ns,0.004957
 wcb_top,max_delays_ns,0.6667
 wcb_top,period_ns,0.6667
 wcb_top,power_mw,646.422
-wcb_top,setup_slack_ns,-0.007434
+wcb_top,setup_slack_ns,0.000282
 wcb_top,synth_cells,6635
 wcb_top,timed_endpoints,14929
 wcb_top,wire_length_um,462548
