@@ -423,6 +423,21 @@ buffer is kept from later repair. The pins are balanced again on the global
 routes and once more in the repair round on the extraction, which in run 22
 found them 50 to 70 ps late against the estimates of the earlier stages.
 
+Each partition pin is driven by a test mux, an ``AO22x2`` that the tree
+stage puts in front of the pin (``clk_part_test_mux0`` to ``3``). Both its
+inputs take the partition's gated clock, and it selects with the core mux's
+own select, so it passes the clock in every mode and changes no function.
+The balance chain is built on its functional input, and its test input
+takes the clock ahead of the two chain buffers nearest the mux. In shift
+and capture the partitions' registers then arrive 14 to 32 ps before the
+top's mean, where they arrive with it in functional mode (run 78). The tester's
+inputs have no hold margin at the crossbar pins (0 ps against 20 ps in
+functional mode), and the port's reference earns no credit for the test
+clock's trunk, so these pins missed hold in test mode by up to 21.9 ps,
+where a hold buffer would have cost more setup than they had (record 62).
+The partitions' outputs into the top had 44.8 ps of hold at the fast corner
+in shift and keep 11.8 ps with the earlier clock, at the FIFO's write data (run 78).
+
 The test clock's trunk from the ``scan_clk`` pin to the core mux and the
 delay chains are made by ``insert_buffer`` as signal nets. They are marked
 as clock nets, so that the router keeps them on the clock layers M4 to M7:
@@ -449,34 +464,45 @@ trunk buffers 60 to 75 ps each on their long wires, the gate about 55 ps and
 each balance buffer about 25 ps. Under 5% derates an unshared clock path
 costs about a tenth of its depth on a path between two branches, so a tree
 of half the depth would give the partitions' crossbar pins about 25 ps more.
-The trees of run 54, measured by ``make clock-report`` on the flow's
+The trees of run 78, measured by ``make clock-report`` on the flow's
 extraction, are listed below in ps.
 
 ============================  ==========  ==========  ==========  ==========
 Mean arrival at               func SS     func FF     shift SS    shift FF
 ============================  ==========  ==========  ==========  ==========
 partition registers, alone    259.3       160.1       259.3       160.1
-top core registers            596.3       383.5       811.9       508.4
-partitions' registers, top    599 to 610  373 to 390  819 to 830  504 to 521
+top core registers            588.1       374.5       801.7       496.4
+partitions' registers, top    602 to 609  373 to 385  770 to 777  469 to 482
 ============================  ==========  ==========  ==========  ==========
 
-The partition figures are from run 43, whose layout run 54 rebuilt byte for
-byte. The partitions' clock pins arrive at 349 to 361 ps at the slow corner
-in func. The partitions' registers are balanced to the top's at the slow
-corner within 2 to 14 ps; at the fast corner they arrive from 10 ps before
-to 7 ps after the top's in functional mode and from 4 ps before to 13 ps
-after in shift. The sign-off's extraction, which gives each cut the kit's
-via resistance, puts the mean about 19 ps later than the flow's (record
-49, section 3). That difference, and the derates on the unshared tree,
-leave 71 crossbar pins of ``u_part0`` and ``u_part3`` without a window that
-meets setup at the slow corner and hold in test mode (down to -4.9 ps in
-run 53, record 49, section 4); at the other pins the hold miss is smaller
-than the setup that a hold buffer costs. Hold at the fast corner binds at
-689 of the 1,492 pins, and counted there, with a buffer giving about 0.6
-of its slow-corner delay, about 300 pins have no window (record 62,
-section 3). A buffer at the ``scan_clk`` pin took the port's slew from 128
-to 23 ps and the test clock 47 ps earlier, but the trunk's spread between
-early and late arrival fell by only 2.9 ps (record 62, section 5).
+The partition figures are from run 43, whose layout run 78 rebuilt byte for
+byte. The partitions' clock pins arrive at 352 to 359 ps at the slow corner
+in func. The partitions' registers are balanced to the top's within 21 ps
+at the slow corner and 11 ps at the fast one in functional mode. In shift
+the test muxes clock them 25 to 32 ps before the top's mean at the slow
+corner and 14 to 27 ps before it at the fast one (record 70). The
+sign-off's extraction, which gives each cut the kit's via resistance, puts
+the mean about 19 ps later than the flow's (record 49, section 3).
+
+Before the test muxes, that difference and the derates on the unshared tree
+left about 300 crossbar pins without a window between setup at the slow
+corner and hold in test mode at the fast one, with a buffer giving about
+0.6 of its slow-corner delay there (record 62, section 3), and a faster
+test clock trunk moved the miss between setup and hold without closing
+either (record 62, section 5). With the muxes, hold in shift at the fast
+corner reads 7.9 to 8.9 ps below functional hold at every crossbar pin
+(run 73).
+
+The repair round works on the flow's extraction, and sign-off read the
+crossbar inputs' setup 14.3 ps lower and the paths from clk_core to clk_axi
+12.8 ps lower (runs 74 and 76). The round therefore repairs the crossbar
+inputs against 348 ps in place of their 330 ps budget and those paths with
+35 ps of setup uncertainty in place of 20, and repairs hold with the inputs
+10 ps before the mean arrival and the crossbar inputs 12 ps after it, which
+is where test mode reads them against its functional figure. Hold buffers
+that the earlier stages put in on estimated wires and that stand on paths
+short of setup come out, one a path, where the worst hold through them in
+functional mode and in shift keeps 10 ps above their delay (record 70).
 
 Once the tree is built, the constraints are read again, so that the port
 budgets count from the mean clock arrival at the registers. Setup is then

@@ -456,7 +456,11 @@ registers, and section 7.2 gives both arrivals.
 
 test_mode selects scan_clk at both clock muxes of the top. scan_clk is used
 in shift and capture only, so it has no timing relation to the functional
-clocks.
+clocks. The test muxes at the partitions' clock pins select with test_mode
+too. In shift and capture the partitions' registers arrive 14 to 32 ps
+before the mean arrival at the top's registers, where they arrive with it
+in functional mode, which gives the crossbar inputs their hold against the
+tester (floorplan document, section 9).
 
 7.2 Reference of the port budgets
 ---------------------------------
@@ -466,7 +470,7 @@ the mean arrival of the clock of the port at the registers of the level, not fro
 the clock pin. The chip must therefore time the block as a sink whose clock
 insertion delay is that mean arrival. The mean arrivals of the layouts
 described here are listed below in ps, from the partition of run 43 and the
-top layout of run 54 on the flow's extraction (floorplan document, section
+top layout of run 78 on the flow's extraction (floorplan document, section
 9); the sign-off's extraction puts the top's mean about 19 ps later. They count from the
 clk_core or clk_axi pin in functional mode and from the scan_clk pin in
 shift, and those of the partition alone from its clk pin.
@@ -474,15 +478,16 @@ shift, and those of the partition alone from its clk pin.
 ================================  ==========  ==========  ==========  ==========
 Registers                         func SS     func FF     shift SS    shift FF
 ================================  ==========  ==========  ==========  ==========
-top core registers                596.3       383.5       811.9       508.4
-top AXI registers                 537.9       322.4
-partitions' registers in the top  599 to 610  373 to 390  819 to 830  504 to 521
+top core registers                588.1       374.5       801.7       496.4
+top AXI registers                 535.8       320.5
+partitions' registers in the top  602 to 609  373 to 385  770 to 777  469 to 482
 partition registers, alone        259.3       160.1       259.3       160.1
 ================================  ==========  ==========  ==========  ==========
 
-The reference of the core ports is thus about 540 ps after the clk_core pin
-at the slow corner. The partitions' clock pins arrive at 292 to 304 ps there,
-and their registers lie 6 to 18 ps after the top's core registers.
+The reference of the core ports is thus about 590 ps after the clk_core pin
+at the slow corner. The partitions' clock pins arrive at 352 to 359 ps there,
+and their registers lie 14 to 21 ps after the top's core registers. In
+shift they lie 25 to 32 ps before them, through the test muxes.
 
 7.3 Port budgets
 ----------------
@@ -721,12 +726,10 @@ through a memory and all power and drop figures are estimates. They have no
 layout either, so the GDS holds them as empty cells and DRC and LVS read them
 as black boxes. The sign-off timing of the top rests on the partition
 abstract, and the flat timing of both levels checks it. That check last ran
-on the sign-off folders of run 61 (record 58).
+on the sign-off folders of run 80.
 
 The items that stay open are listed below with their latest figures, from
-the whole sign-off run 61 of the top unless a row says otherwise. Windows
-are the sum of setup in func at the slow corner and hold in test mode at a
-crossbar pin, from the sign-off's extraction (record 49, section 4).
+the whole sign-off run 80 unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -736,42 +739,33 @@ crossbar pin, from the sign-off's extraction (record 49, section 4).
      - Figure
      - Limit
      - Run
-   * - Top hold in shift and capture at the crossbar pins
-     - -21.9 ps at the slow corner, -18.3 ps at the fast one (691 endpoints)
-     - 0 ps
-     - 61
-   * - Crossbar windows, worst pin of each partition
-     - u_part0 -4.9 ps (62 pins below 0), u_part1 +0.6 ps, u_part2 +0.2 ps,
-       u_part3 -3.2 ps (9 pins)
-     - 0 ps
-     - 53 (the same signal layout as 61)
-   * - Top setup on its own paths
-     - -7.4 ps, u_part3's flush beats into the FIFO's register files (15 endpoints, estimate)
-     - 0 ps
-     - 61
    * - Top static drop
-     - VDD 2.33%, VSS 2.59%, VDD_WCB 2.29%, each partition at the 142.9 mW of its own run (estimates)
+     - VDD 2.33%, VSS 2.58%, VDD_WCB 2.29%, each partition at the 142.9 mW of its own run (estimates)
      - 1.6% (2.4% in the requirements for VDD)
-     - 61
+     - 79 and 80
+   * - Flat timing of the top
+     - setup -17.8 ps at crossbar pins of u_part1; hold -24.9 ps at the slow corner and -26.1 ps at the fast one at the top's own inputs in shift and capture, where sign-off passes
+     - 0 ps
+     - 79 and 80
    * - Memory models
      - typical only, derated by 10%, so memory timing, power and drop are estimates
      - 
      - every run
 
-Hold is read in shift and capture, setup in functional mode. At 71
-crossbar pins of u_part0 and u_part3 the two miss together, so no delay in
-the south strip meets both; at the other pins the hold miss is smaller than
-the setup that a hold buffer costs, because a buffer's delay at the fast
-corner is about 0.6 of that at the slow one. A port's reference earns no
-credit for the clock path that it shares with the partition's registers,
-so the 5% derates act on all of it: in test mode that path includes the
-test clock's trunk from the west edge, which now runs on the clock layers
-(record 49, section 3).
+The flat timing takes the reference of the port budgets from the mean
+arrival over every register, the partitions' included, while sign-off
+counts the partitions by their timing views and takes the mean over the
+top's registers. In shift and capture the test muxes clock the partitions'
+registers 14 to 32 ps before the top's, so the flat reference lies at a
+partition register. The top's own inputs then read that much less hold in
+flat timing than at sign-off, and the crossbar inputs, whose registers move
+with the reference, gain none. A chip that times the block flat in test mode
+must take its reference at the top's registers (section 7.2).
 
 The static drop of the top with the plan's bump array was measured in run
-61 with each partition at the 142.9 mW of its own run in the same
+79 with each partition at the 142.9 mW of its own run in the same
 ``make signoff``. VDD and VSS drop most at the clock buffers of the FIFO's
-register files in the north band (2.33% and 2.59%), between the band's bump
+register files in the north band (2.33% and 2.58%), between the band's bump
 row and the die's north edge, and VDD_WCB at ``u_part3`` (2.29%). The
 partition's own drop, 0.63%, comes on top inside each partition. Four grid
 designs were measured for VDD (floorplan document, section 5), where M8
@@ -780,7 +774,7 @@ switched supply, which has no load there, to VDD, and took VDD from 2.85%
 to 2.33% (record 58). The requirements allow VDD, which the top feeds
 alone, 2.4% at the measured power; the limit holds it to the shared 1.6%.
 The drop maps of every rail of both levels are in ``doc/images``
-(``ir_wcb_part_*.png`` and ``ir_wcb_top_*.png`` from run 61, drawn
+(``ir_wcb_part_*.png`` and ``ir_wcb_top_*.png`` from run 80, drawn
 by ``checks/ir_map.py``); they rest on the memories' typical-only models and
 are estimates.
 

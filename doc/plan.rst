@@ -437,7 +437,9 @@ scan_clk   scan_clk    10 ns        shift, capture    Every scan flip-flop, thro
 The clk_core root sits at the north centre of the north band. One clock mux
 feeds the core tree and one the AXI tree, and each selects scan_clk in test
 mode. Each partition's ``clk`` comes from its own clock gate after the core
-mux. The partition's SDC names its clock clk_core in func and scan_clk in
+mux. The layout puts a test mux in front of each partition's ``clk`` pin,
+which passes the gate's clock ahead of part of the partition's balance delay
+in test mode (floorplan document, section 9). The partition's SDC names its clock clk_core in func and scan_clk in
 shift and capture.
 
 6.2 Resets

@@ -661,3 +661,113 @@ area in um2 without macros unless stated.
      - 0
      - 61% / 72%
      - record 62
+   * - 70
+     - wcb_top
+     - trial: test mux in the RTL clock control, hold repaired in the test modes' own constraints
+     - -79.2 (sign-off)
+     - -
+     - +0.4 (sign-off)
+     - -
+     - -
+     - -
+     - record 70
+   * - 71
+     - wcb_top
+     - trial: as 70 with hold repaired at the mean as before
+     - -35.1 (sign-off)
+     - -
+     - +0.7 (sign-off)
+     - -
+     - -
+     - -
+     - record 70
+   * - 72
+     - wcb_top
+     - trial: as 71 with hold buffers taken out of paths short of setup
+     - -38.1 (sign-off)
+     - -
+     - -9.5 (shift, sign-off)
+     - -
+     - -
+     - -
+     - record 70
+   * - 73
+     - wcb_top
+     - test mux made by the tree stage, RTL as before; trim in functional and shift timing
+     - -16.3 (sign-off)
+     - -
+     - -9.1 (shift, sign-off)
+     - -
+     - -
+     - -
+     - record 70
+   * - 74
+     - wcb_top
+     - test inputs repaired 10 ps before the mean, crossbar inputs 12 ps after
+     - -14.1 (sign-off)
+     - -
+     - +6.1 (sign-off)
+     - -
+     - -
+     - -
+     - record 70
+   * - 75
+     - wcb_top
+     - crossbar inputs repaired against 345 ps
+     - -6.5 (sign-off)
+     - -
+     - +6.6 (sign-off)
+     - -
+     - -
+     - -
+     - record 70
+   * - 76
+     - wcb_top
+     - second trim after the repairs, 348 ps
+     - -1.4 (sign-off)
+     - -
+     - +8.8 (sign-off)
+     - -
+     - -
+     - -
+     - record 70
+   * - 77
+     - wcb_top
+     - clk_core to clk_axi repaired with 35 ps of uncertainty
+     - -0.3 (sign-off)
+     - -
+     - +5.4 (sign-off)
+     - -
+     - -
+     - -
+     - record 70
+   * - 78
+     - wcb_top
+     - BUFx4f in the weak-buffer rule: top slack closed
+     - +0.28 (sign-off)
+     - -
+     - +4.96 (sign-off)
+     - -
+     - -
+     - -
+     - record 70
+   * - 79
+     - both
+     - make signoff from a clean checkout of 1257f07: partition SIGNOFF PASS, top SIGNOFF FAIL on record (moved slack figures) with ir open
+     - +0.80 / +0.28 (sign-off)
+     - -
+     - +2.83 / +4.96 (sign-off)
+     - -
+     - 0
+     - 61% / 72%
+     - record 70
+   * - 80
+     - both
+     - make signoff from a clean checkout of a4cbc2d: partition SIGNOFF PASS, top SIGNOFF OPEN (ir)
+     - +0.80 / +0.28 (sign-off)
+     - -
+     - +2.83 / +4.96 (sign-off)
+     - -
+     - 0
+     - 61% / 72%
+     - record 70
