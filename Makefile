@@ -62,7 +62,7 @@ CI := $(BUILD)/ci
 ci: ci-cases ci-function ci-flow ci-early ci-equiv ci-own
 
 # Own checks on inputs that must fail
-ci-cases: ir-maps-case drc-pads-case
+ci-cases: ir-maps-case ir-basis-case drc-pads-case
 	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_negative.rpt /dev/null
 	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_unparsed.rpt /dev/null
 
@@ -109,6 +109,7 @@ signoff: $(PART)/eco.gds abstract $(TOP)/eco.gds
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) flat-timing FLAT_PART_OUT=$(SIGNOFF_OUT)/wcb_part FLAT_TOP_OUT=$(SIGNOFF_OUT)/wcb_top || status=1; \
 	$(MAKE) ir-maps IR_PART_OUT=$(SIGNOFF_OUT)/wcb_part IR_TOP_OUT=$(SIGNOFF_OUT)/wcb_top || status=1; \
+	$(MAKE) ir-basis IR_PART_OUT=$(SIGNOFF_OUT)/wcb_part IR_TOP_OUT=$(SIGNOFF_OUT)/wcb_top || status=1; \
 	$(MAKE) drc-pads DRC_PART_OUT=$(SIGNOFF_OUT)/wcb_part DRC_TOP_OUT=$(SIGNOFF_OUT)/wcb_top || status=1; \
 	exit $$status
 

@@ -20,7 +20,7 @@ IR_TOP_OUT   ?= $(BUILD)/signoff/wcb_top
 IR_PART_NETS := VDD_WCB VSS
 IR_TOP_NETS  := VDD VDD_WCB VSS
 
-.PHONY: flat-timing flat-timing-case ir-maps ir-maps-case drc-pads drc-pads-case
+.PHONY: flat-timing flat-timing-case ir-maps ir-maps-case ir-basis ir-basis-case drc-pads drc-pads-case
 
 DRC_PART_OUT ?= $(BUILD)/signoff/wcb_part
 DRC_TOP_OUT  ?= $(BUILD)/signoff/wcb_top
@@ -111,6 +111,63 @@ ir-maps-case:
 	! python3 checks/ir_map.py tests/cases/ir_map_unparsed.csv $(IR)/cases/unparsed.png 0.7
 	! python3 checks/ir_map.py $(IR)/cases/absent.voltage.csv $(IR)/cases/absent.png 0.7
 	test -z "$$(ls $(IR)/cases/*.png 2>/dev/null)"
+
+# ----------------------------------------------------------------------------
+# Top drop with the memories at the requirements' figures
+# ----------------------------------------------------------------------------
+# The sign-off command counts each memory at its Liberty power plus the
+# limits' macro_mw, and has no setting that takes a memory at a figure alone
+# (signoff/pending, wcb_top:ir). This run stands in: the same analysis
+# engine as the sign-off command (OpenROAD's), the top's routed DEF and
+# sources, and the instance powers of both levels' sign-off reports, once on
+# the measured basis, whose worst drop must equal sign-off's, and once with
+# every memory at its figure alone, which is judged against the top's limit.
+IR_BASIS      := $(IR)/basis
+IR_BASIS_PNR  := openroad -no_init -no_splash -exit -threads 1
+IR_BASIS_NETS := VDD=0.7 VDD_WCB=0.7 VSS=0
+
+# $(call ir_basis_run,BASIS) prepares one basis and analyses its three nets
+# side by side; it fails if any session fails.
+define ir_basis_run
+python3 checks/ir_basis.py prepare $(1) $(IR_TOP_OUT)/power/instances.tsv $(IR_PART_OUT)/power/instances.tsv \
+  signoff/wcb_top.limits.toml signoff/wcb_part.limits.toml signoff/wcb_top.toml $(IR_BASIS)/$(1) $(IR_BASIS_NETS) && \
+for net in VDD VDD_WCB VSS; do \
+  IRB_DEF=$(TOP)/eco.def IRB_PART_LEF=$(PART)/wcb_part.lef IRB_OUT=$(IR_BASIS)/$(1) IRB_NET=$$net IRB_SUPPLY=0.7 \
+    $(IR_BASIS_PNR) checks/ir_basis.tcl > $(IR_BASIS)/$(1)/$$net.log 2>&1 & \
+done; \
+failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+grep -h '^FAIL' $(IR_BASIS)/$(1)/*.log; \
+test $$failed -eq 0
+endef
+
+ir-basis:
+	rm -rf $(IR_BASIS)
+	status=0; \
+	{ $(call ir_basis_run,measured) ; } || status=1; \
+	{ $(call ir_basis_run,requirements) ; } || status=1; \
+	python3 checks/ir_basis.py agree $(IR_TOP_OUT)/report.json $(IR_BASIS)/measured $(IR_BASIS_NETS) || status=1; \
+	cat $(IR_BASIS)/requirements/basis.txt || status=1; \
+	python3 checks/ir_basis.py judge signoff/wcb_top.limits.toml $(IR_BASIS)/requirements $(IR_BASIS_NETS) || status=1; \
+	test $$status -eq 0
+
+# Limits without the memories' figures, a power row short of a field, a drop
+# over the limit and a worst drop 0.1 mV off sign-off's must each fail; the
+# same reports with the real limits and a drop under the limit pass.
+IR_BASIS_CASE_ARGS = tests/cases/ir_basis_top_power.tsv tests/cases/ir_basis_part_power.tsv
+
+ir-basis-case:
+	@mkdir -p $(IR_BASIS)/cases
+	python3 checks/ir_basis.py prepare requirements $(IR_BASIS_CASE_ARGS) signoff/wcb_top.limits.toml \
+	  signoff/wcb_part.limits.toml signoff/wcb_top.toml $(IR_BASIS)/cases/good $(IR_BASIS_NETS)
+	! python3 checks/ir_basis.py prepare requirements $(IR_BASIS_CASE_ARGS) tests/cases/ir_basis_no_figures.toml \
+	  signoff/wcb_part.limits.toml signoff/wcb_top.toml $(IR_BASIS)/cases/no_figures $(IR_BASIS_NETS)
+	! python3 checks/ir_basis.py prepare requirements tests/cases/ir_basis_top_power.tsv \
+	  tests/cases/ir_basis_unparsed_power.tsv signoff/wcb_top.limits.toml signoff/wcb_part.limits.toml \
+	  signoff/wcb_top.toml $(IR_BASIS)/cases/unparsed $(IR_BASIS_NETS)
+	python3 checks/ir_basis.py judge signoff/wcb_top.limits.toml tests/cases/ir_basis_drops VDD=0.7
+	! python3 checks/ir_basis.py judge signoff/wcb_top.limits.toml tests/cases/ir_basis_drops VDD=0.7 VSS=0
+	! python3 checks/ir_basis.py agree tests/cases/ir_basis_report.json tests/cases/ir_basis_drops VDD=0.7 VSS=0
+	! python3 checks/ir_basis.py judge signoff/wcb_top.limits.toml $(IR_BASIS)/cases/absent VDD=0.7
 
 # ----------------------------------------------------------------------------
 # M4 pads on the memories' supply pins

@@ -303,6 +303,40 @@ top's whole runs 49 and 55 drew 422 windows too, met no M4.W.3 marker and
 passed drc, so no row stands for the item now; the windows are a sample, so
 the script still runs on every sign-off folder.
 
+9a. Top drop on the requirements' basis
+=======================================
+
+The sign-off command's drop check counts each memory at its Liberty power
+plus the limits' ``macro_mw``, and has no setting that takes a memory at a
+figure alone, so ``wcb_top:ir`` is a ``tool:`` row in ``signoff/pending``.
+``make ir-basis`` stands in (``checks/ir_basis.py``, ``checks/ir_basis.tcl``):
+
+- ``prepare`` reads the power reports of both levels' sign-off runs, sets
+  every memory named under ``[[macro]]`` to its ``macro_mw`` figure (the
+  requirements' basis) or to its report's power plus the figure (the
+  measured basis), gives each partition instance its level's total, and
+  writes the sources of the top's ``[power.sources]`` table. A memory
+  without a figure, a report row short of a field, a non-numeric power or a
+  missing table fails.
+- ``checks/ir_basis.tcl`` runs OpenROAD's drop analysis, the sign-off
+  command's engine, on the top's routed DEF, one net a session, with each
+  layer's sheet resistance from the kit's RC table at its minimum width (M8
+  and M9 take M7's, V9 takes V8's), the net's block pins replaced by 1.6 um
+  squares at the sources. Any error fails the session.
+- ``agree`` fails unless the worst drop of the measured basis equals the
+  sign-off report's ``ir_drop_mv`` within 0.05 mV; ``judge`` fails a net
+  whose worst drop on the requirements' basis exceeds the top's
+  ``ir_drop_pct``. A missing or unparsed voltage file fails.
+
+``make ir-basis-case`` (in ``make ci``) shows the failures on limits without
+the figures, a short report row, a drop of 1.71% and a worst drop 0.1 mV off
+the report's, and a pass on the same inputs where they are sound. The
+analysis sessions themselves have no case that runs in CI, since they need a
+routed top. Run 81: measured basis 18.084 mV against sign-off's 18.085 mV;
+requirements' basis VDD 1.58%, VDD_WCB 1.23%, VSS 1.45% (estimates). The
+layout tool's own solver reads from 0.71 points lower (VDD_WCB) to 0.47 points higher (VSS) on the measured basis
+(record 81); the stand-in follows the engine that sign-off uses.
+
 10. Known weaknesses
 ====================
 

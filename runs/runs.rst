@@ -771,3 +771,13 @@ area in um2 without macros unless stated.
      - 0
      - 61% / 72%
      - record 70
+   * - 81
+     - top
+     - make ir-basis on run 80's layouts and sign-off reports: measured basis equals sign-off's worst drop (18.084 against 18.085 mV); memories at the requirements' figures: VDD 1.58%, VDD_WCB 1.23%, VSS 1.45% (pass)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 61% / 72%
+     - record 81
