@@ -3,6 +3,7 @@
 # ir_map.py : heat map of static IR drop over the die
 # ============================================================================
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -12,6 +13,8 @@ import numpy as np
 
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 BINS_X = 240
+SPARSE_PINS = 100
+SPARSE_RADIUS = 4
 SCALE = 3
 BAR_WIDTH = 24
 MARGIN = 12
@@ -83,6 +86,21 @@ def read_voltages(path):
     return np.array(points)
 
 
+def read_die(path):
+    """Die outline in um from the DIEAREA line of a DEF."""
+    if not path.is_file():
+        raise MapError("no such file")
+    text = path.read_text()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    area = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not area:
+        raise MapError("no UNITS or DIEAREA line")
+    x_low, y_low, x_high, y_high = (int(value) / float(units.group(1)) for value in area.groups())
+    if x_high <= x_low or y_high <= y_low:
+        raise MapError("empty DIEAREA")
+    return x_low, y_low, x_high, y_high
+
+
 def colour(shares):
     channels = [np.interp(shares, STOPS[:, 0], STOPS[:, index]) for index in (1, 2, 3)]
     return np.stack(channels, axis=-1).astype(np.uint8)
@@ -116,8 +134,8 @@ def write_png(path, image):
 
 
 def main():
-    if len(sys.argv) != 4:
-        print("usage: ir_map.py NET.voltage.csv OUT.png SUPPLY_VOLTS")
+    if len(sys.argv) not in (4, 5):
+        print("usage: ir_map.py NET.voltage.csv OUT.png SUPPLY_VOLTS [DEF]")
         return 2
     source, target, supply = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3]
     target.unlink(missing_ok=True)
@@ -128,17 +146,41 @@ def main():
         print(f"FAIL {source}: {error}")
         return 1
 
+    # Map extent: the die of the DEF, else the pins' own extent
+    if len(sys.argv) == 5:
+        layout = Path(sys.argv[4])
+        try:
+            x_low, y_low, x_high, y_high = read_die(layout)
+        except MapError as error:
+            print(f"FAIL {layout}: {error}")
+            return 1
+        outside = ((points[:, 0] < x_low) | (points[:, 0] > x_high)
+                   | (points[:, 1] < y_low) | (points[:, 1] > y_high))
+        if outside.any():
+            print(f"FAIL {source}: {int(outside.sum())} pins outside the die of {layout}")
+            return 1
+    else:
+        x_low, y_low = points[:, 0].min(), points[:, 1].min()
+        x_high, y_high = points[:, 0].max(), points[:, 1].max()
+
     # Worst drop of each bin
     drops = np.abs(points[:, 2] - supply) * 1e3
-    x_low, y_low = points[:, 0].min(), points[:, 1].min()
-    span_x = max(points[:, 0].max() - x_low, 1e-3)
-    span_y = max(points[:, 1].max() - y_low, 1e-3)
+    span_x = max(x_high - x_low, 1e-3)
+    span_y = max(y_high - y_low, 1e-3)
     pitch = span_x / BINS_X
     bins_y = max(1, int(np.ceil(span_y / pitch)))
     columns = np.minimum((points[:, 0] - x_low) / pitch, BINS_X - 1).astype(int)
     rows = np.minimum((points[:, 1] - y_low) / pitch, bins_y - 1).astype(int)
     worst = np.full((bins_y, BINS_X), -1.0)
     np.maximum.at(worst, (rows, columns), drops)
+
+    # A net with few pins, such as the switched supply at the top, which
+    # feeds each partition at one pin, gets a square around each pin.
+    if len(points) < SPARSE_PINS:
+        for row, column, drop in zip(rows, columns, drops):
+            square = worst[max(row - SPARSE_RADIUS, 0):row + SPARSE_RADIUS + 1,
+                           max(column - SPARSE_RADIUS, 0):column + SPARSE_RADIUS + 1]
+            np.maximum(square, drop, out=square)
 
     # Map, north up
     top_drop = max(drops.max(), 1e-6)

@@ -89,11 +89,14 @@ flat-timing-case: $(FLAT_LIBERTY)
 # ----------------------------------------------------------------------------
 # IR maps
 # ----------------------------------------------------------------------------
-# Each supply net of the sign-off IR check gives one picture. The drop counts
-# from 0.7 V on a supply and from 0 V on the ground.
+# Each supply net of the sign-off IR check gives one picture over the level's
+# die. The drop counts from 0.7 V on a supply and from 0 V on the ground.
 # $(call ir_map,OUT,LEVEL,NET) draws one net of one level.
+IR_DEF_wcb_part := $(PART)/eco.def
+IR_DEF_wcb_top  := $(TOP)/eco.def
+
 define ir_map
-python3 checks/ir_map.py $(1)/ir/$(3).voltage.csv $(IR)/$(2)_$(3).png $(if $(filter VSS,$(3)),0,0.7)
+python3 checks/ir_map.py $(1)/ir/$(3).voltage.csv $(IR)/$(2)_$(3).png $(if $(filter VSS,$(3)),0,0.7) $(IR_DEF_$(2))
 endef
 
 ir-maps:
@@ -102,14 +105,19 @@ ir-maps:
 	$(foreach net,$(IR_TOP_NETS),$(call ir_map,$(IR_TOP_OUT),wcb_top,$(net)) || status=1; ) \
 	test $$status -eq 0
 
-# A file without rows, a row short of a field and a missing file must each
-# fail and leave no picture.
+# A file without rows, a row short of a field, a missing file, a DEF
+# without a die and pins outside the die must each fail and leave no
+# picture.
 ir-maps-case:
 	@mkdir -p $(IR)/cases
 	rm -f $(IR)/cases/*.png $(IR)/cases/absent.voltage.csv
 	! python3 checks/ir_map.py tests/cases/ir_map_no_rows.csv $(IR)/cases/no_rows.png 0.7
 	! python3 checks/ir_map.py tests/cases/ir_map_unparsed.csv $(IR)/cases/unparsed.png 0.7
 	! python3 checks/ir_map.py $(IR)/cases/absent.voltage.csv $(IR)/cases/absent.png 0.7
+	! python3 checks/ir_map.py tests/cases/ir_map_pins.csv $(IR)/cases/no_die.png 0.7 tests/cases/ir_map_no_die.def
+	! python3 checks/ir_map.py tests/cases/ir_map_pins.csv $(IR)/cases/outside.png 0.7 tests/cases/ir_map_small_die.def
+	python3 checks/ir_map.py tests/cases/ir_map_pins.csv $(IR)/cases/pins.png 0.7 tests/cases/ir_map_die.def
+	rm $(IR)/cases/pins.png
 	test -z "$$(ls $(IR)/cases/*.png 2>/dev/null)"
 
 # ----------------------------------------------------------------------------

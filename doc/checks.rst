@@ -240,10 +240,13 @@ The sign-off IR check writes ``ir/NET.voltage.csv`` for each supply net into
 its output folder. The file has one row for each supply pin of each instance,
 with the columns ``Instance``, ``Terminal``, ``Layer``, ``X location``,
 ``Y location`` (um) and ``Voltage`` (V). ``checks/ir_map.py`` draws the drop
-of one file as a PNG picture over the extent of the pins, north up. The drop
-is counted from 0.7 V on VDD and VDD_WCB and from 0 V on VSS. The area is
-divided into 240 square bins across, and each bin shows the worst drop of the
-pins in it. Bins without a pin, such as the memories' interiors, are grey. The
+of one file as a PNG picture over the level's die, which it reads from the
+DIEAREA line of the level's routed DEF, north up. The drop is counted from
+0.7 V on VDD and VDD_WCB and from 0 V on VSS. The die is divided into 240
+square bins across, and each bin shows the worst drop of the pins in it. Bins
+without a pin, such as the memories' interiors, are grey. A file of fewer
+than 100 pins is drawn with a square nine bins wide around each pin, because
+the top's VDD_WCB file holds one pin for each partition and nothing else. The
 colour scale runs in mV from 0 to the worst drop, which is printed above the
 map and marked on it with a white cross. The script also prints the worst drop
 with its place.
@@ -264,8 +267,11 @@ wcb_top     VSS          ``build/ir/wcb_top_VSS.png``
 
 The script fails, and leaves no picture, on a missing file, a header other
 than the one above, a row without six fields, a value that does not parse or
-is not finite, and a file without rows. ``make ir-maps-case`` runs the first,
-fourth and fifth of these on files under ``tests/cases/`` or a missing file.
+is not finite, a file without rows, a DEF without a UNITS or DIEAREA line and
+a pin outside the die. ``make ir-maps-case`` runs the first, fourth, fifth and
+the last two of these on files under ``tests/cases/`` or a missing file, and
+draws the four partition pins of ``tests/cases/ir_map_pins.csv`` over the
+die of ``tests/cases/ir_map_die.def``, which must pass.
 
 The maps judge nothing. The limits of 0.8% for the partition and 1.6% for the
 top are judged by the sign-off IR check. That check counts only logic cells

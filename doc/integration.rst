@@ -369,8 +369,8 @@ On its earlier layout the partition dropped 0.64% on VDD_WCB and 0.62% on VSS
 layouts was 142.4 mW for each partition (run 28) and 643.2 mW for the whole
 block (run 33). The drops and the power of the layouts described here, on all
 rails of both levels, are measured in runs 44 and 47, and section 12 gives
-the state of the top. The drop maps kept with the documents are those of
-runs 28 and 33, taken before the bump array of section 5.1.
+the state of the top. The drop maps kept with the documents are described
+in section 12.
 
 6. Power-switch handshake
 =========================
