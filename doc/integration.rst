@@ -715,7 +715,13 @@ same.
 
 The views of the partition are needed only where the chip times or checks
 the block down to its partitions, and elsewhere the views of the top hold
-them. The drop maps of section 5.4 are kept with the documents.
+them. The drop maps of every rail are kept with the documents (section 12).
+
+Release 1.0 hands over the views that ``make views`` wrote in run 83, from
+a clean checkout with an empty build folder. The partition is signed off
+and passes the release bars of the sign-off command (run 82). The top is
+not signed off: its static drop stays open as an item of the sign-off
+command (section 12), and every other check of the top passes.
 
 12. Known limits and open items
 ===============================
@@ -726,10 +732,10 @@ through a memory and all power and drop figures are estimates. They have no
 layout either, so the GDS holds them as empty cells and DRC and LVS read them
 as black boxes. The sign-off timing of the top rests on the partition
 abstract, and the flat timing of both levels checks it. That check last ran
-on the sign-off folders of run 80.
+on the sign-off folders of run 83.
 
 The items that stay open are listed below with their latest figures, from
-the whole sign-off run 80 unless a row says otherwise.
+the whole sign-off run 83 unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -740,13 +746,13 @@ the whole sign-off run 80 unless a row says otherwise.
      - Limit
      - Run
    * - Top static drop
-     - VDD 2.33%, VSS 2.58%, VDD_WCB 2.29%, each partition at the 142.9 mW of its own run (estimates)
+     - VDD 2.33%, VSS 2.58%, VDD_WCB 2.29%, each partition at the 142.9 mW of its own run; VDD 1.58%, VDD_WCB 1.23%, VSS 1.45% with the memories at the requirements' figures alone (``make ir-basis``, estimates)
      - 1.6% (2.4% in the requirements for VDD)
-     - 79 and 80
+     - 80 to 83
    * - Flat timing of the top
      - setup -17.8 ps at crossbar pins of u_part1; hold -24.9 ps at the slow corner and -26.1 ps at the fast one at the top's own inputs in shift and capture, where sign-off passes
      - 0 ps
-     - 79 and 80
+     - 80 to 83
    * - Memory models
      - typical only, derated by 10%, so memory timing, power and drop are estimates
      - 
@@ -762,8 +768,8 @@ flat timing than at sign-off, and the crossbar inputs, whose registers move
 with the reference, gain none. A chip that times the block flat in test mode
 must take its reference at the top's registers (section 7.2).
 
-The static drop of the top with the plan's bump array was measured in run
-79 with each partition at the 142.9 mW of its own run in the same
+The static drop of the top with the plan's bump array was measured in runs
+80 to 83 with each partition at the 142.9 mW of its own run in the same
 ``make signoff``. VDD and VSS drop most at the clock buffers of the FIFO's
 register files in the north band (2.33% and 2.58%), between the band's bump
 row and the die's north edge, and VDD_WCB at ``u_part3`` (2.29%). The
@@ -773,10 +779,24 @@ held half of the drop; the last gives the north band's M8 straps of the
 switched supply, which has no load there, to VDD, and took VDD from 2.85%
 to 2.33% (record 58). The requirements allow VDD, which the top feeds
 alone, 2.4% at the measured power; the limit holds it to the shared 1.6%.
+
+The sign-off command takes each memory at the power of its Liberty view on
+the workload (4.2, 8.2 and 4.2 mW for the 64x256, 64x64 and 64x21 views)
+plus the requirements' figure for it (6, 2 and 1 mW), so the top's drop is
+judged at 646.4 mW. The requirements take the memories at their figures
+alone, 331.3 mW for the block and 76.4 mW for a partition, and the command
+has no setting for that, so the item stays open as one of the command's.
+``make ir-basis`` stands in with the command's own analysis engine on the
+top's routed DEF: it matches the command's worst drop on the measured
+basis (18.084 against 18.085 mV) and reads VDD 1.58%, VDD_WCB 1.23% and VSS
+1.45% on the requirements' basis (runs 81 to 83, estimates; design checks
+document, section 9a).
 The drop maps of every rail of both levels are in ``doc/images``
-(``ir_wcb_part_*.png`` and ``ir_wcb_top_*.png`` from run 80, drawn
-by ``checks/ir_map.py``); they rest on the memories' typical-only models and
-are estimates.
+(``ir_wcb_part_*.png`` and ``ir_wcb_top_*.png`` from run 83, drawn
+over each level's die by ``checks/ir_map.py``). The top's VDD_WCB map shows
+one square for each partition, because the sign-off command's file of that
+net holds one pin for each partition and nothing else. The maps rest on the memories'
+typical-only models and are estimates.
 
 The DRC item that rested with the sign-off tool (M4.W.3 at the 96 nm M4
 supply pins of the memories inside the partitions) shows no marker in the

@@ -781,3 +781,23 @@ area in um2 without macros unless stated.
      - 0
      - 61% / 72%
      - record 81
+   * - 82
+     - both
+     - make signoff from a clean checkout of b0f7d2d, with make ir-basis: partition SIGNOFF PASS and its release bars pass, top SIGNOFF OPEN (ir, tool row); ir-basis VDD 1.58%, VDD_WCB 1.23%, VSS 1.45%
+     - +0.80 / +0.28 (sign-off)
+     - -
+     - +2.83 / +4.96 (sign-off)
+     - -
+     - 0
+     - 61% / 72%
+     - record 82
+   * - 83
+     - both
+     - make signoff and make views from a clean checkout of e500841 (release 1.0): partition SIGNOFF PASS, top SIGNOFF OPEN (ir, tool row)
+     - +0.80 / +0.28 (sign-off)
+     - -
+     - +2.83 / +4.96 (sign-off)
+     - -
+     - 0
+     - 61% / 72%
+     - record 82
