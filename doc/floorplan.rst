@@ -556,8 +556,8 @@ database, a DEF, a netlist and a report of the same name under
      - detailed routing, fill, extracted timing
      - ``final.odb``, ``final.def``, ``final.v``, ``final.rpt``, ``final.png``
    * - abstract (partition)
-     - LEF of the partition and a timing view per corner from the clock tree
-       stage, each corner in a session of its own and without input drivers
+     - LEF of the partition and a timing view per corner from the repair
+       round, each corner in a session of its own and without input drivers
      - ``wcb_part.lef``, ``wcb_part_<corner>.lib``
 
 Placement is timed at the slow corner with the functional constraints, which

@@ -183,9 +183,13 @@ up_poison carries the byte poison.
 
 Every accepted write with at least one byte enable appears in exactly one
 upward line. A flush of a line carries every write to that line that was
-accepted before a cut and none that was accepted after it. The cut lies in the
-cycle in which the flush starts. Writes after the cut go to a new entry for
-the same line, and that entry is sent upward after the flushed one.
+accepted before a cut and none that was accepted after it. The cut is the
+line match of the grant cycle g (section 5.2), so a write matched in g or
+earlier is in the flush. A write is matched two cycles after its transfer, or
+later while earlier writes wait in the partition's input, so a write
+transferred in g-1 or later goes to a new entry. Writes after the cut go to a
+new entry for the same line, and that entry is sent upward after the flushed
+one.
 
 3.3 Upward port and credits
 ---------------------------
@@ -285,7 +289,8 @@ power-on until the partition reset of step 11.
 --------------------
 
 A run is requested by a rising edge of mbist_start or by writing 1 to
-CTRL.MBIST_START. mbist_start reads as low during a core reset, so a level
+CTRL.MBIST_START. The pin is registered once, so a rising edge in cycle c is a
+request in cycle c+1. mbist_start reads as low during a core reset, so a level
 held high through the reset counts as a rising edge when the reset ends. The request is served only from the AWAKE state with
 pm_sleep_req low, and stays pending until then. The controller then holds every
 crossbar ready low, drains every entry, waits until the FIFO is empty and the
@@ -301,7 +306,8 @@ The results of a run stay until the next request is taken. Taking a request
 clears mbist_done, mbist_fail and the DONE, FAIL, PART_FAIL and FIFO_FAIL
 fields at once, even when the run itself must wait for AWAKE. A request
 arriving from the cycle in which a run starts until the cycle in which its
-results are captured is dropped, because that run serves it. A request that
+results are captured (the cycle before mbist_done rises) is dropped, because
+that run serves it. A request that
 arrives after the capture, while the partitions are still held in reset at the
 end of the run, is taken. It clears the results just captured, and a new run
 follows once the state has returned to AWAKE.
@@ -425,9 +431,9 @@ ENABLE       Crossbar readies follow the new value from cycle 3
 LINE_POISON  Beats with up_valid in cycle 1 or earlier use the old value, in cycle 3 or later the new one, in cycle 2 either
 FLUSH        fg_drain is high at every partition in cycle 2 (section 5.2, T1)
 MBIST_START  The request is registered by cycle 3
-AGE_LIMIT    Reaches the partitions by cycle 3
-HIGH_WATER   Reaches the partitions by cycle 3
-CREDIT_INIT  Loaded into the credit counter at the next core reset only
+AGE_LIMIT    Reaches the partitions by cycle 3 and acts in their candidate order from cycle 4
+HIGH_WATER   Reaches the partitions by cycle 3 and acts in their candidate order from cycle 4
+CREDIT_INIT  Loaded into the credit counter in every cycle of a core reset, so the value held when the core leaves reset counts
 CLEAR        Counters and log are cleared at the end of cycle 1. An event that leaves a partition (``st_*``, section 5.1) in cycle -1 or earlier is cleared, and one from cycle 0 on is counted and can be logged
 ===========  ============================================================
 
@@ -447,7 +453,7 @@ edge and every other port on its north edge.
 Name             Dir  Width  Reset  Meaning
 ===============  ===  =====  =====  ====================================================
 clk              in   1             Partition clock from the top's clock gate
-rst_n            in   1             Synchronous reset from the power controller, active low
+rst_n            in   1             Synchronous reset from the power controller, active low, registered in the partition, so it acts one cycle late
 xb_valid         in   1             Crossbar write, as xbN_valid
 xb_ready         out  1      0      As xbN_ready before the clamp
 xb_addr          in   40            As xbN_addr
@@ -498,7 +504,7 @@ beat on fb_valid. A partition has at most one grant outstanding.
 Rule  Side      Rule
 ====  ========  ===================================================================
 P1    part      When fg_drain is high in cycle d and the partition holds a valid entry that is not flushing, with no grant outstanding, fq_cand is high in d+1
-P2    part      After fg_grant in cycle g, the entry is marked flushing at the end of g and the read set is taken from the sector-written bits in g+1. Each lane in the read set issues its flush read in g+1 or g+2 when uncontended, and fq_first is high by g+6
+P2    part      After fg_grant in cycle g, the entry is marked flushing at the end of g and the read set is taken from the sector-written bits in g+1. Each lane in the read set issues its flush read in g+1 or g+2 when uncontended, and fq_first is high by g+6. With LANES at 2, a lane that has both its sectors in the read set issues the second flush read two cycles after the first, and fq_first is high by g+8
 P3    part      After fg_send in cycle s, the n beats (n = fq_nbeats) leave on ``fb_*`` in cycles s+1 to s+n in ascending sector order, with fb_last on the last. fq_first falls in s+1
 T1    top       When a write of 1 to CTRL.FLUSH completes its W handshake in cycle 0, fg_drain is high at every partition in cycle 2
 T2    top       When fq_cand is high in cycle c, the partition has no grant outstanding, fewer than 4 grants are outstanding and 4 FIFO beats can be reserved, a single requester gets fg_grant in c+1. Several requesters are granted one per cycle in round-robin order, starting after the last one granted
@@ -660,8 +666,10 @@ axil_rvalid low. An AXI transaction in progress when the reset takes effect is
 abandoned without a response. The core keeps running on the reset values, so
 ENABLE returns to 1 and a crossbar held by ENABLE at 0 starts taking writes
 again. The credit counter, the drain flag, the counters, the log and the
-MBIST status are clk_core state and are not affected. The first access after
-the reset is accepted once the synchronized reset has been released.
+MBIST status are clk_core state and are not affected. The slave leaves reset
+two or three clk_axi cycles after axil_aresetn rises, depending on when the
+synchronizer's first stage settles, and takes requests from the next clk_axi
+cycle.
 
 7.4 Partition reset
 -------------------
@@ -669,7 +677,9 @@ the reset is accepted once the synchronized reset has been released.
 The partition reset rst_n is a synchronous output of the power controller. It
 is low while the core is in reset, from cycle i+2 of a switch-off until cycle
 w+16 of the power-on that follows (section 3.5), and for 16 cycles at the end
-of an MBIST run. In test mode it follows the test reset alone.
+of an MBIST run. In test mode it follows the test reset alone. In functional
+mode the top lowers rst_n only while the crossbar ready is clamped or held by
+fg_hold.
 
 8. Concurrent requests
 ======================

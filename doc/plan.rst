@@ -70,7 +70,9 @@ only other legal value. At 2, lane l owns sectors 2l and 2l+1, each with its own
 data and check macro, and serves both from its one read slot every two cycles.
 The macro count is unchanged and the cell count falls by about a third. At 2
 the throughput of the interface specification, section 6.2, cannot be met, because two lanes give one merge
-per cycle with no room for flush reads. The first synthesis counts both values
+per cycle with no room for flush reads. A line with both sectors of one lane
+is also flushed two cycles later than section 6.1 of the interface
+specification gives. The first synthesis counts both values
 against the machine's fit of about 110,000 synthesized cells per level, and the
 choice is recorded with the run.
 
