@@ -4,7 +4,7 @@
 
 # The last stage that each level reaches in the flow
 EQUIV_PART_STAGE ?= eco
-EQUIV_TOP_STAGE  ?= route
+EQUIV_TOP_STAGE  ?= eco
 EQUIV_DIR        := $(BUILD)/equiv
 EQUIV_RUN         = EQUIV="$(EQUIV)" EQUIV_REF="$(EQUIV_REF)" bash tools/equiv.sh
 

@@ -52,6 +52,17 @@ done
 # The partition is a black box at the top, because it is hardened and proved
 # at its own level. scan_clk reaches the top's flops only in test mode, but
 # every clock port is listed all the same.
+#
+# The top's job runs with the pulse guard off (control_rule: off). With its
+# three clocks the checker keeps the guard only for registers paired by name
+# or under crossings: best_effort, and neither serves here (run 84): with
+# paired registers the proof ends in "unmatched-registers" (axil_arready
+# differs, with registers that no name pairs), and under best_effort it
+# stops at age_limit_core, the first register that samples another clock,
+# which has "no partner of its own in the golden". With clk_axi and
+# scan_clk held low and the guard on, no relation between the registers
+# was found within the budget. So this proof judges function alone, and
+# make clock-cells stands in for the guard on the top's clock networks.
 case $level in
   wcb_part)
     clocks="['clk']"
@@ -121,8 +132,15 @@ if [[ -n $edit ]]; then
   mv "$work/in/edited.v" "$work/in/net.v"
 fi
 
-# The hints of the level's synthesis lie beside its netlists.
+# The hints of the level's synthesis lie beside its netlists. The top's
+# stages instantiate the partition, so each stage gets the box's ports, or
+# the checker leaves the hints out.
 cp -r "$(dirname "$netlist")/hints" "$work/in/hints"
+if [[ ${#boxes[@]} -gt 0 ]]; then
+  for stage_file in "$work"/in/hints/*.v; do
+    cat "$work/in/ref.v.boxes" >> "$stage_file"
+  done
+fi
 
 # ----------------------------------------------------------------------------
 # Job
