@@ -65,6 +65,14 @@ ci: ci-cases ci-function ci-flow ci-early ci-equiv ci-own
 ci-cases: ir-maps-case ir-basis-case drc-pads-case
 	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_negative.rpt /dev/null
 	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_unparsed.rpt /dev/null
+	python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_negative.rpt tests/cases/slack_gate_listed.txt
+	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_worse.rpt tests/cases/slack_gate_listed.txt
+	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_met.rpt tests/cases/slack_gate_listed.txt
+	! python3 checks/slack_gate.py wcb_part place tests/cases/slack_gate_negative.rpt tests/cases/slack_gate_no_figure.txt
+	! python3 checks/drc_gate.py wcb_part final tests/cases/drc_gate_markers.rpt /dev/null
+	! python3 checks/drc_gate.py wcb_part final tests/cases/drc_gate_markers.rpt tests/cases/drc_gate_listed.txt
+	! python3 checks/drc_gate.py wcb_part final tests/cases/drc_gate_unparsed.rpt /dev/null
+	! python3 checks/drc_gate.py wcb_part final tests/cases/drc_gate_missing.rpt /dev/null
 
 # Lock, design, testbench, coverage and mutants at both levels
 ci-function: ci-function-part ci-function-top
@@ -75,21 +83,31 @@ ci-function-top:
 
 # Full-size flow of both levels through detailed routing and the repair
 # round. Each stage is held to the floorplan targets and to the slack that
-# signoff/pending lists.
-PART_STAGES := place cts route final eco
-TOP_STAGES  := place cts route final eco
+# signoff/pending lists, and both detailed routes of each level to the
+# router's markers and the unrouted and open nets that it lists.
+PART_STAGES  := place cts route final eco
+TOP_STAGES   := place cts route final eco
+ROUTE_STAGES := final eco
 
-ci-flow: $(PART)/eco.odb $(TOP)/eco.odb floorplan-check floorplan-check-case
-	for stage in $(PART_STAGES); do python3 checks/slack_gate.py wcb_part $$stage $(PART)/$$stage.rpt signoff/pending || exit 1; done
-	for stage in $(TOP_STAGES); do python3 checks/slack_gate.py wcb_top $$stage $(TOP)/$$stage.rpt signoff/pending || exit 1; done
+ci-flow: $(PART)/eco.odb $(TOP)/eco.odb floorplan-check floorplan-check-case route-check route-check-case
+	status=0; \
+	for stage in $(PART_STAGES); do python3 checks/slack_gate.py wcb_part $$stage $(PART)/$$stage.rpt signoff/pending || status=1; done; \
+	for stage in $(TOP_STAGES); do python3 checks/slack_gate.py wcb_top $$stage $(TOP)/$$stage.rpt signoff/pending || status=1; done; \
+	for level in wcb_part wcb_top; do \
+	  for stage in $(ROUTE_STAGES); do \
+	    python3 checks/drc_gate.py $$level $$stage $(BUILD)/$$level/$${stage}_drc.rpt signoff/pending || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 # Constraints and taps of each placed level
 ci-early: place
 	signoff run signoff/wcb_part.toml --early $(PART)/place.def -j $(THREADS) --out $(CI)/wcb_part.early
 	signoff run signoff/wcb_top.toml --early $(TOP)/place.def -j $(THREADS) --out $(CI)/wcb_top.early
 
-# Last netlist of the flow against the RTL
-ci-equiv: equiv equiv-case
+# Last netlist of the flow against the RTL, and the cells on the top's clock
+# networks, which the top's proof does not judge for pulses
+ci-equiv: equiv equiv-case clock-cells clock-cells-case
 
 # Scan shift, four-state reset, off state and UPF, the hand-off views and the
 # clock report, each with its failing case

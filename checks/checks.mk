@@ -139,6 +139,23 @@ upf-check-case: $(BUILD)/wcb_top/place.odb
 	! LAYOUT=$< UPF=$(CHECK_CASES)/upf/wcb_top.upf ISOLATIONS=2 $(PNR) checks/upf_check.tcl
 
 # ----------------------------------------------------------------------------
+# Clock cells
+# ----------------------------------------------------------------------------
+# The cells on the top's clock networks in its last layout, which its
+# equivalence proof does not judge for pulses. The case puts an AND gate on
+# a partition's clock and must fail.
+CLOCK_CELLS = LEVEL=wcb_top LAYOUT=$(BUILD)/wcb_top/eco.odb SYNTH=$(BUILD)/wcb_top/synth.v RTL=rtl \
+              CLOCKS="clk_core clk_axi scan_clk"
+
+clock-cells: $(BUILD)/wcb_top/eco.odb
+	$(CLOCK_CELLS) $(PNR) checks/clock_cells.tcl
+
+clock-cells-case: $(BUILD)/wcb_top/eco.odb
+	! $(CLOCK_CELLS) EDIT=tests/cases/clock_cells_gate.tcl $(PNR) checks/clock_cells.tcl
+
+.PHONY: clock-cells clock-cells-case
+
+# ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
 # Arrivals at the registers of each level's repair round in functional and

@@ -116,7 +116,29 @@ floorplan-check-case: $(PART)/place.odb
 	! LEVEL=wcb_part LAYOUT=$(PART)/place.odb EDIT=tests/cases/floorplan_slvt_excess.tcl \
 	  $(PNR) checks/floorplan_check.tcl
 
-.PHONY: abstract cts route final floorplan-check floorplan-check-case
+# ----------------------------------------------------------------------------
+# Route check
+# ----------------------------------------------------------------------------
+# Unrouted and open signal nets after both detailed routes of each level. The
+# cases take one net's wire away and move one cell off its wires, and each
+# must fail.
+route-check: $(PART)/eco.odb $(TOP)/eco.odb
+	status=0; \
+	for level in wcb_part wcb_top; do \
+	  for stage in $(ROUTE_STAGES); do \
+	    LEVEL=$$level STAGE=$$stage LAYOUT=$(BUILD)/$$level/$$stage.odb PENDING=signoff/pending \
+	      $(PNR) checks/route_check.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+route-check-case: $(PART)/eco.odb
+	! LEVEL=wcb_part STAGE=eco LAYOUT=$(PART)/eco.odb PENDING=signoff/pending \
+	  EDIT=tests/cases/route_check_unrouted.tcl $(PNR) checks/route_check.tcl
+	! LEVEL=wcb_part STAGE=eco LAYOUT=$(PART)/eco.odb PENDING=signoff/pending \
+	  EDIT=tests/cases/route_check_moved_cell.tcl $(PNR) checks/route_check.tcl
+
+.PHONY: abstract cts route final floorplan-check floorplan-check-case route-check route-check-case
 
 # ----------------------------------------------------------------------------
 # Timing repair and GDS
