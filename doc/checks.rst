@@ -489,3 +489,72 @@ this section.
 
 Like the pending count, these two survivors rest on reasoning and scratch
 runs, and no proof of them has been run.
+
+11. Flow gates
+==============
+
+``make ci`` holds every layout stage of both levels to three gates, in the
+``ci-flow`` target. Each reads ``signoff/pending``, where a miss may stand
+as a row whose key names the level, the stage and the item, followed by its
+figure. A row whose item is met fails the gate, so the row is taken out.
+
+==================================  =====================================  ============================================
+Gate                                Reads                                  Fails on
+==================================  =====================================  ============================================
+``checks/slack_gate.py``            worst setup and hold slack in the      negative slack without a row, or worse than
+                                    report of each stage                   the row's figure in ps by more than 0.05 ps,
+                                                                           the rounding of the report
+``checks/drc_gate.py``              the marker report of the detailed      any marker without a row, or more markers
+                                    routes of the final stage and of the   than the row's count; a line that does not
+                                    repair round                           parse
+``checks/route_check.tcl``          the databases of the final stage and   a signal net of two or more pins without a
+(``make route-check``)              of the repair round                    wire (unrouted), or whose wire does not join
+                                                                           all its pins (open), without a row or over
+                                                                           the row's count
+==================================  =====================================  ============================================
+
+The keys are ``flow-LEVEL-STAGE-setup`` and ``-hold`` (figure ``-N.N ps``),
+``flow-LEVEL-STAGE-drc`` (``N markers``), and ``flow-LEVEL-STAGE-unrouted``
+and ``-open`` (``N nets``). A missing report, database or pending list fails
+its gate.
+
+The route check builds the connectivity of each net from the database: the
+segments and via landings of its wire, widened by half the layer's wire
+width, and the shapes of its pins, joined where they touch on one layer.
+Patches of the router are not read, so a net that is joined only through a
+patch counts as open. The layout tool's ``design_is_routed`` must agree:
+when it finds a net unrouted or open, the check must find one too, and the
+other way round.
+
+Each gate has failing cases in ``make ci-cases`` and ``make
+route-check-case``: a slack worse than its row, a met slack that is still
+listed, a row without its figure, an unlisted negative slack and an unparsed
+slack line; a report with two markers, unlisted and over a row of one, a
+report that does not parse and a missing report; and a routed partition with
+one net's wire removed and one with a cell moved 2 um off its wires. One
+case passes on purpose: the slack of a report listed at its own figure.
+
+12. Clock cells of the top
+==========================
+
+The top's equivalence proof runs without the checker's pulse guard (tools
+README, section 5), so ``make clock-cells`` (``checks/clock_cells.tcl``,
+in ``make ci``) looks at the cells that could pulse a clock in the top's
+last layout. From clk_core, clk_axi and scan_clk it follows each clock
+through every cell that is not a register, a memory or a partition, and
+through the clock pin of each clock gate. Every cell on the way must be a
+buffer or an inverter, a kit cell that the RTL instantiates (its kind and
+instance name in an RTL file, and its full name and kind in the synthesized
+netlist: the two clock muxes and the four partition clock gates), or one
+of the four muxes that the tree stage puts in front of the partitions'
+clock pins. No register may have an asynchronous clear or preset. Run 84:
+1,264 clock pins reached through 203 buffers, 6 cells of the RTL and the 4
+partition clock muxes, and no asynchronous register.
+
+``make clock-cells-case`` puts an AND gate of u_part0's clock and a
+register output in front of u_part0's clock pin, and the check must fail.
+
+The check reads the kind and name of each cell, not its inputs: the select
+of a clock mux and the enable of a clock gate are not followed, and a
+synchronous reset net, which reaches registers as data, is left to static
+timing. A pulse that a permitted cell makes is not looked for.

@@ -520,10 +520,20 @@ The M6 bands are blockages and get no capacity. Overflow is counted against
 the derated capacity. After global routing, setup and hold are repaired on
 the global routes and the changed nets are routed again.
 
-Detailed routing starts only once a level's global route has no overflow and
-its setup slack is within about 30 ps. The final stage routes the level in
-detail on the same layers, adds fill and decoupling cells of all three
-thresholds, and times the extracted wires at both corners.
+The flow goes on from global routing to detailed routing without a stop.
+Global routing may leave gcells over the derated capacity, and the route
+report counts them (run 84: 562 in the partition, 1,454 in the top); the
+detailed router also has the tracks that the derating holds back. The final
+stage routes the level in detail on the same layers, adds fill and
+decoupling cells of all three thresholds, and times the extracted wires at
+both corners.
+
+Continuous integration holds the end of each stage instead. The worst setup
+and hold slack of every stage must be met, or no worse than the figure that
+``signoff/pending`` gives for it; the detailed routes of the final stage and
+of the repair round must leave no router marker and no unrouted or open
+signal net, unless ``signoff/pending`` gives the count (section 11 of the
+checks document).
 
 11. Flow stages
 ===============
