@@ -801,3 +801,13 @@ area in um2 without macros unless stated.
      - 0
      - 61% / 72%
      - record 82
+   * - 84
+     - both
+     - make signoff from a clean checkout of 2da3726 (v1.0): same layouts and figures as run 83; the new CI gates (stage slack to its listed figure, router markers, unrouted and open nets, top clock cells) pass on its layouts; top proof with the pulse guard on gives no answer in any form tried
+     - +0.80 / +0.28 (sign-off)
+     - -
+     - +2.83 / +4.96 (sign-off)
+     - -
+     - 0
+     - 61% / 72%
+     - record 84
