@@ -137,3 +137,13 @@ The top's proof therefore keeps the guard off, with the reason beside the
 setting (tools README, section 5), and the miss is listed in
 ``signoff/pending`` (``equiv-wcb_top-pulse-guard``). ``make clock-cells``
 stands in on the top's clock networks (section 3).
+
+5. Continuous integration
+=========================
+
+``.ci/run`` with an empty home folder, in a fresh clone of commit abea3bd
+(the gates and documents of this record) with an empty build folder,
+passed in 26 minutes. Its flow gave run 84's layouts byte for byte
+(partition DEF 903808a9..., top DEF ef346424...), every gate of section 3
+passed on them and every failing case failed, the top's proof on its
+repair-round netlist passed, and so did the clock cells check.
