@@ -106,29 +106,29 @@ and the FIFO memories as boxes) was run on run 84's netlists with the guard
 on, in scratch folders, at 4 threads each:
 
 =============================================  ============  =================================================
-Job                                            Netlist       Verdict
+Job                                            Netlist       Outcome (exit 2, no answer, in every row)
 =============================================  ============  =================================================
-as it stands, guard on                         final, synth  no answer: the golden has several clocks; pair
-                                                             the registers or take crossings as best effort
-registers paired (modes replace, strict,       final, synth  no answer: unmatched registers (axil_arready
-settled, reset)                                              differs, with registers that no name pairs)
-crossings best effort                          final         no answer: age_limit_core[0] has no partner of
-                                                             its own in the golden
-crossings best effort                          synth         no answer: u_up_port.up_mask[0] has no partner
-                                                             of its own in the golden
-crossings best effort, clock groups named      final         as above (age_limit_core[0])
-clk_core alone, clk_axi and scan_clk held      final         no answer: no relation between the registers
-at 0                                                         (without a reset, and in 849 s with the core
-                                                             reset named)
-clk_axi alone, clk_core and scan_clk held      final         no answer: no relation (without a reset, with the
-at 0                                                         AXI reset named, and with unset registers chosen
-                                                             after it)
+as it stands, guard on                         final, synth  refused before the search: several clocks need
+                                                             paired registers or crossings as best effort
+registers paired (modes replace, strict,       final, synth  stopped at the pairing: not every register finds
+settled, reset)                                              a partner by name, first seen at axil_arready
+crossings as best effort                       final         stopped at age_limit_core[0], the first register
+                                                             that samples another clock: no single partner
+crossings as best effort                       synth         the same at u_up_port.up_mask[0]
+crossings as best effort, with clock groups    final         the same at age_limit_core[0]
+named, or in mode settled
+clk_core alone, clk_axi and scan_clk held      final         no relation between the registers found, without
+at 0                                                         a reset and (in 849 s) with the core reset named
+clk_axi alone, clk_core and scan_clk held      final         no relation found, without a reset, with the AXI
+at 0                                                         reset named, and with unset registers chosen
+                                                             after it
 =============================================  ============  =================================================
 
-With registers paired the partition's proof also ends in unmatched
-registers (fb_addr[0]), and renaming the reference's register cells after
-their outputs changed nothing at the top, so pairing by name does not
-serve this reference. Each hint stage of the top instantiates the
+The checker's verdict lines are kept in ``tools/equiv_guard_run84.txt``.
+With registers paired the partition's proof also stops at the pairing
+(first seen at fb_addr[0]), and renaming the reference's register cells
+after their outputs changed nothing at the top, so pairing by name does
+not serve this reference. Each hint stage of the top instantiates the
 partition and was left out until the box's ports were added to it; with
 them the proof as it stands passes on run 84's repair-round netlist, as it
 does without them.
